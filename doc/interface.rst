@@ -1,0 +1,137 @@
+MIMO decoder interface
+======================
+
+This page gives what you can see at the ports and in the registers of ``mimo_decoder``. The
+arithmetic and the frame rules are in :doc:`specification`.
+
+Ports
+-----
+
+Every output is driven from a flip-flop, and no input reaches an output without one.
+
+==================  =====  =====  ====  =====================================================
+Port                Dir    Width  Edge  Function
+==================  =====  =====  ====  =====================================================
+core_clk            in     1      N     core clock, 909.09 ps
+ctrl_clk            in     1      N     control clock, 1,818.18 ps, edges aligned with core_clk
+core_rst_n          in     1      N     core reset, active low, synchronous to core_clk
+ctrl_rst_n          in     1      N     control reset, active low, synchronous to ctrl_clk
+frame_start         in     1      N     frame strobe, one or more core cycles high
+s_axis_tdata        in     32     W     sample, I in [15:0], Q in [31:16]
+s_axis_tvalid       in     1      W     sample valid
+s_axis_tready       out    1      W     sample ready
+s_axis_tlast        in     1      W     last sample of a bin
+m_axis_tdata        out    64     E     bin 2k in [31:0], bin 2k+1 in [63:32]
+m_axis_tvalid       out    1      E     output valid
+m_axis_tready       in     1      E     output ready
+m_axis_tlast        out    1      E     last word of a virtual channel's row
+m_axis_tuser        out    1      E     first word of a frame's first tile
+s_axil_awaddr       in     13     N     write address, ctrl_clk
+s_axil_awvalid      in     1      N
+s_axil_awready      out    1      N
+s_axil_wdata        in     32     N
+s_axil_wstrb        in     4      N     byte strobes
+s_axil_wvalid       in     1      N
+s_axil_wready       out    1      N
+s_axil_bresp        out    2      N     OKAY (0) or SLVERR (2)
+s_axil_bvalid       out    1      N
+s_axil_bready       in     1      N
+s_axil_araddr       in     13     N     read address, ctrl_clk
+s_axil_arvalid      in     1      N
+s_axil_arready      out    1      N
+s_axil_rdata        out    32     N
+s_axil_rresp        out    2      N     OKAY (0) or SLVERR (2)
+s_axil_rvalid       out    1      N
+s_axil_rready       in     1      N
+scan_en             in     1      S     scan shift enable
+scan_in             in     8      S     scan chain inputs
+scan_out            out    8      S     scan chain outputs
+==================  =====  =====  ====  =====================================================
+
+``frame_start`` is sampled on ``core_clk``. A strobe is its rising edge as sampled, so a pulse of
+several cycles counts once.
+
+Sample input
+~~~~~~~~~~~~
+
+``s_axis_tready`` is high only inside a frame, once the bin's matrix is ready and the tile's half
+is free, and only in the slots that carry a sample. It is low while the core domain is in reset.
+A sample is accepted in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
+
+Decoded output
+~~~~~~~~~~~~~~
+
+``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` hold while ``m_axis_tvalid`` is high and
+``m_axis_tready`` is low. ``m_axis_tvalid`` is low while the core domain is in reset, and a word
+that was offered but not taken when a core reset starts is withdrawn.
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave takes a write when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high. It raises
+``s_axil_awready`` and ``s_axil_wready`` together for one cycle, in the cycle after it has seen
+both valid, and then answers on the B channel. A read is taken by ``s_axil_arready`` in the cycle
+after ``s_axil_arvalid``, and answered on the R channel. One write and one read can be in progress
+at once, and each channel takes no new request until its response has been taken. Every ready
+output is low while the control domain is in reset. ``awprot`` and ``arprot`` are not used and
+have no ports.
+
+An address outside the register map and the codebook is answered with SLVERR, and a read of it
+returns 0. A write to a read-only field is ignored.
+
+Registers
+---------
+
+Byte addresses, 32-bit registers. Fields not listed read 0.
+
+=======  ==============  ======  =======  =================================================
+Offset   Name            Access  Reset    Fields
+=======  ==============  ======  =======  =================================================
+0x000    ID              RO      see      [31:16] 0x4D44, [15:8] version 1, [7:0] LANES
+0x004    CONTROL         RW      0        [0] ENABLE, [10:8] SHIFT
+0x008    TILES           RW      1        [7:0] tiles of 128 bins in a frame
+0x00C    PHASE_SEED      RW      0        [31:0] phase generator seed
+0x010    INDEX_SEED      RW      0        [31:0] index generator seed
+0x014    STATUS          RO/W1C  0        see below
+0x018    RESTART_COUNT   RO      0        [15:0] early strobes, wraps
+0x01C    FRAME_COUNT     RO      0        [15:0] frames started, wraps
+0x1000   CODEBOOK        RW      none     1,024 words, see :doc:`specification`
+=======  ==============  ======  =======  =================================================
+
+STATUS:
+
+=====  =============  ======  ==================================================================
+Bit    Name           Access  Meaning
+=====  =============  ======  ==================================================================
+0      FRAME_ACTIVE   RO      a frame is in progress (from the strobe to its last bin accepted)
+1      CORE_RESET     RO      the core domain is in reset
+8      RESTART        W1C     an early strobe restarted a frame
+9      TLAST_ERROR    W1C     ``s_axis_tlast`` disagreed with the sample count
+=====  =============  ======  ==================================================================
+
+The sticky bits, RESTART_COUNT and FRAME_COUNT live in the core domain and clear on a core reset.
+When an event and a write of 1 meet in the same cycle, the event wins and the bit stays set.
+
+Requests that meet
+------------------
+
+==============================================  =================================================
+Case                                            Outcome
+==============================================  =================================================
+Codebook read while the decoder reads           The decoder reads first, the AXI read waits
+Codebook write while a frame is in progress     SLVERR, no effect
+Codebook write while ENABLE is set              SLVERR, no effect
+Codebook write and ``frame_start`` together     The frame cannot start while ENABLE is clear,
+                                                so the write stands
+Codebook access during a core reset             Not accepted until the core leaves reset
+Codebook access accepted before a core reset    SLVERR, nothing written, read data 0
+Codebook write when ``ctrl_rst_n`` falls        Row written whole or not at all (order free)
+Register access during a core reset             Completes normally
+Any access during a control reset               Not accepted, readies low
+First access after a core reset ends            Accepted and completed normally
+First access after a control reset ends         Accepted and completed normally
+Sample offered during a core reset              Not accepted, ``s_axis_tready`` low
+Write of 1 to a sticky bit during its event     The bit stays set
+``frame_start`` with ENABLE clear               Ignored
+``frame_start`` during a frame                  Early strobe, restart at the next bin boundary
+==============================================  =================================================

@@ -1,0 +1,324 @@
+MIMO decoder specification
+==========================
+
+``mimo_decoder`` is the phase-coded MIMO OFDM radar decoder of the imaging radar SoC. Four
+transmitters each apply a per-subcarrier phase code across groups of four OFDM symbols. The
+decoder takes one range bin at a time from the OFDM demodulator, removes the base-symbol phase,
+applies the bin's 4x4 inverse code matrix to separate the transmitters, and corner-turns tiles of
+128 bins into virtual-channel-major order for the range-transform engine. Four decoders serve the
+SoC's 16 receive channels and together recover 64 virtual channels.
+
+The block is hardened flat on ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C). Ports and
+registers are listed in :doc:`interface`, and chip-level rules in :doc:`integration`.
+
+Normal operation
+----------------
+
+Firmware loads the inverse codebook, writes the seeds, the shift and the frame length, and sets
+``ENABLE``. Each pulse on ``frame_start`` then starts a frame. The decoder copies the settings,
+reseeds its sequence generator, fetches the first bin's matrix and raises ``s_axis_tready``. It
+accepts ``128 * TILES`` bins, 16 samples each, decodes them and delivers each tile on
+``m_axis``. After the frame's last bin the input stays not ready until the next strobe.
+
+Throughput is one input sample and one decoded sample per cycle, so a bin takes 16 core cycles.
+The pipeline never stalls inside a tile. Backpressure from ``m_axis_tready`` reaches
+``s_axis_tready`` only at tile boundaries.
+
+Sizing
+------
+
+``LANES`` (``L``, in ``mimo_decoder_pkg``) sets the number of receive channels that one decoder
+serves. It may be 2, 3 or 4, and is 4 in this implementation. With ``L`` lanes a decoder handles
+``4L`` virtual channels and the SoC carries ``16/L`` decoders. Every index below is written in
+terms of ``L``.
+
+Sample order
+------------
+
+Within a bin the demodulator sends the samples in symbol-major order. Sample ``k = L*s + r``
+carries symbol ``s`` (0 to 3) of receive channel ``r`` (0 to ``L-1``). Each sample is 16-bit
+signed I in ``s_axis_tdata[15:0]`` and 16-bit signed Q in ``s_axis_tdata[31:16]``.
+``s_axis_tlast`` is high on sample ``4L-1``, the bin's last.
+
+A bin always occupies 16 bin slots. Slot ``n = 4s + r`` carries sample ``k = L*s + r`` when
+``r < L``. Slots with ``r >= L`` take no sample, and ``s_axis_tready`` is low in them. The slot
+counter advances on every accepted sample and on every empty slot, so with ``L = 4`` one sample is
+accepted each cycle and with fewer lanes each lane still receives one sample in four cycles.
+``s_axis_tvalid`` may drop at any point of a bin, and the bin then simply takes longer.
+
+The decoder compares ``s_axis_tlast`` with its own sample count on every accepted sample. A
+mismatch sets the sticky status bit ``TLAST_ERROR``. The decoder keeps its own count, so the data
+stays aligned to the count.
+
+Virtual channel ``v = L*t + r`` belongs to transmitter ``t`` (0 to 3) and receive channel ``r``.
+
+Sequence generator
+------------------
+
+Two 32-bit xorshift generators give the base-symbol phases and the matrix index. One step of
+either generator is::
+
+    x = x ^ (x << 13)
+    x = x ^ (x >> 17)
+    x = x ^ (x << 5)
+
+with every shift a logical shift of a 32-bit word. At a frame start the phase state is loaded
+from ``PHASE_SEED`` and the index state from ``INDEX_SEED``. For bin ``b`` of the frame (0 for
+the first):
+
+* the phase state is stepped four times, and ``phase[s]`` is bits 31 to 22 of the state after
+  step ``4b + s + 1``;
+* the index state is stepped once, and ``index`` is bits 31 to 26 of the state after step
+  ``b + 1``.
+
+A seed of 0 stays 0, which gives phase 0 and matrix 0 for every bin. The hardware runs one bin
+ahead, so the next bin's phases and index are ready before the current bin ends.
+
+Sine table
+----------
+
+The phase ``p`` (10 bits) stands for the angle ``2*pi*p/1024``. A quarter-wave table holds::
+
+    T[k] = round(2047 * cos(pi * k / 512)),   k = 0 to 256
+
+rounded to the nearest integer (no value lies on a half). With ``q = p[9:8]`` and ``m = p[7:0]``,
+the 12-bit signed cosine ``c`` and sine ``s`` are:
+
+=====  ==============  ==============
+q      c               s
+=====  ==============  ==============
+0      ``T[m]``        ``T[256-m]``
+1      ``-T[256-m]``   ``T[m]``
+2      ``-T[m]``       ``-T[256-m]``
+3      ``T[256-m]``    ``-T[m]``
+=====  ==============  ==============
+
+The table is held in logic as a case statement that ``scripts/sine_table.py`` generates.
+
+Rounding
+--------
+
+Both rounding steps use the same two functions.
+
+``rhe(x, n)`` divides the integer ``x`` by ``2^n`` and rounds half to even. With
+``f = floor(x / 2^n)`` and ``rem = x - f * 2^n``, the result is ``f + 1`` when
+``rem > 2^(n-1)``, or when ``rem = 2^(n-1)`` and ``f`` is odd, and ``f`` otherwise.
+
+``sat16(x)`` limits ``x`` to the range -32768 to 32767.
+
+Base-symbol removal
+-------------------
+
+Each sample ``y = yi + j*yq`` of symbol ``s`` is multiplied by the conjugate phasor of
+``phase[s]``, with ``c`` and ``s`` from the sine table::
+
+    ri = yi * c + yq * s
+    rq = yq * c - yi * s
+    y'i = sat16(rhe(ri, 11))
+    y'q = sat16(rhe(rq, 11))
+
+The products and sums are exact (29-bit signed).
+
+Decode
+------
+
+The codebook holds 64 inverse code matrices, which firmware computes and loads. Entry
+``C[t][s]`` of a matrix is complex, 16-bit signed I and Q in Q2.13. Lane ``r`` computes, for each
+transmitter ``t``::
+
+    pi[t][s] = Ci[t][s] * y'i[r][s] - Cq[t][s] * y'q[r][s]
+    pq[t][s] = Ci[t][s] * y'q[r][s] + Cq[t][s] * y'i[r][s]
+    acc[t]   = sum over s = 0 to 3 of p[t][s]          (36-bit, I and Q apart)
+    x[t][r]  = sat16(rhe(acc[t], 13 + SHIFT))           (I and Q apart)
+
+The sums never overflow 36 bits. ``SHIFT`` is 0 to 7. The result ``x[t][r]`` is virtual channel
+``v = L*t + r`` and is packed as a 32-bit word with I in bits 15 to 0 and Q in bits 31 to 16.
+Every result is bit-exact to the reference model in ``model/``.
+
+Lane ``r`` holds sample ``y'[r][s]`` for four cycles and issues one complex multiply-accumulate a
+cycle, for ``t = 0`` to 3, into accumulator ``t``. The operation for ``s = 0`` loads the
+accumulator instead of adding. Lanes are staggered by one cycle, so at full rate each lane is busy
+every cycle.
+
+The bin's matrix is read from the codebook SRAMs into a 512-bit read register one bin ahead. Each
+lane loads its 512-bit coefficient register from the read register at its own bin boundary (the
+arrival of its ``s = 0`` sample), in one cycle, through buffers only. The read register is
+refilled for the next bin only after the last lane has loaded.
+
+Settings and bins in flight
+---------------------------
+
+Each bin carries the settings of the frame that accepted it. ``SHIFT`` and a first-of-frame mark
+travel with the samples through the phasor stages and into the lanes, so a strobe never changes
+the rounding of a bin that is still in the pipeline. The corner-turn writer acts on the
+first-of-frame mark when the first result of the new frame reaches it, not when the strobe
+arrives.
+
+Result store
+------------
+
+The result store holds two buffers of ``4L`` entries of 32 bits, one for the bin being decoded
+and one for the bin being read. Each entry has a valid bit that the lane sets when it writes the
+entry. The corner-turn writer takes entries in virtual-channel order, one a cycle, each as soon as
+its valid bit is set. At full rate this is never ahead of the lanes.
+
+Corner turn
+-----------
+
+Eight 256x64 single-port SRAMs form two halves of four banks. Each half holds one tile of 128
+bins. The writer fills one half while the reader empties the other.
+
+Entry ``v`` of even bin ``2k`` (counted within the tile, ``k`` = 0 to 63) waits in the pairing
+registers. When odd bin ``2k+1`` delivers entry ``v``, the writer writes the 64-bit word
+``{x(2k+1, v), x(2k, v)}`` to bank ``v mod 4`` of the write half at address
+``64 * (v div 4) + k``. Each bank sees at most one write in four cycles. A half is full when the
+tile's last word has been written.
+
+The reader empties a full half channel by channel. For ``v = 0`` to ``4L-1`` it reads addresses
+``64 * (v div 4)`` to ``64 * (v div 4) + 63`` of bank ``v mod 4``, one word a cycle while its
+output buffer has room. Each word goes out on ``m_axis_tdata`` with bin ``2k`` in bits 31 to 0 and
+bin ``2k+1`` in bits 63 to 32. ``m_axis_tlast`` marks the 64th word of each channel, and
+``m_axis_tuser`` marks the first word of the first tile of each frame. A tile is ``64 * 4L``
+words.
+
+The reader's output buffer holds 16 words. A half is freed once its last word has been read from
+the SRAM, so the buffer lets the next tile start while the sink drains the previous one. A tile is
+admitted at the input only when its half is free.
+
+Sink rate
+~~~~~~~~~
+
+A sink that takes exactly one word every second cycle (one decoded sample per cycle) drains a
+tile of 1,024 words in 2,048 cycles. The reader starts about 30 cycles after a tile's last input
+sample, and the 16-word buffer absorbs that delay, so the input keeps 16 cycles per bin. A sink
+slower than one word in two cycles slows the input at tile boundaries.
+
+Frames
+------
+
+``frame_start`` starts a frame when ``ENABLE`` is set, and is ignored otherwise. At a start the
+core copies ``SHIFT``, ``TILES``, ``PHASE_SEED`` and ``INDEX_SEED``, reseeds the generator,
+discards any look-ahead, computes bin 0's phases and index, and refills the codebook read
+register. ``s_axis_tready`` is low meanwhile, for at most 16 cycles, and afterwards until the
+first tile's half is free.
+
+A frame accepts ``128 * TILES`` bins. ``TILES = 0`` gives a frame that accepts no bins and ends at
+once. After the last bin the input stays not ready until the next strobe.
+
+A strobe that arrives before the current frame has accepted its last bin is an early strobe. The
+decoder finishes the current bin (a strobe at a bin boundary takes effect at once) and then
+restarts with the new settings. The incomplete tile is discarded without output: its bins are
+still decoded and written, but the writer starts the new frame's tile 0 in the same half when the
+first-of-frame mark reaches it. The sticky bit ``RESTART`` is set and ``RESTART_COUNT`` counts the
+event. Tiles that were already complete are delivered as usual, before the new frame's first tile.
+
+Clearing ``ENABLE`` lets the current frame finish with its copied settings, and no new frame
+starts. So does a reset of the control domain alone.
+
+Codebook
+--------
+
+The codebook occupies byte addresses 0x1000 to 0x1FFF. Entry ``C[t][s]`` of matrix ``m`` is the
+word at ``0x1000 + 4 * (16m + 4t + s)``, with I in bits 15 to 0 and Q in bits 31 to 16. Matrix
+rows ``t = 0, 1`` lie in SRAM 0 and rows ``t = 2, 3`` in SRAM 1, at SRAM address ``m``, with entry
+``(t, s)`` at bits ``32p + 31`` to ``32p``, where ``p = 4 * (t mod 2) + s``.
+
+Writes go through one 256-bit staging register. A write updates word ``p`` of the staging
+register under its byte strobes. The write of a word with ``p = 7`` then commits the whole staging
+register to its SRAM row. Firmware therefore writes the eight words of a row with the ``p = 7``
+word last. The staging register keeps its content between rows.
+
+Codebook writes are accepted only while no frame is in progress and ``ENABLE`` is clear. Any other
+codebook write completes with SLVERR and has no effect, on the staging register too. Codebook reads
+are accepted at any time. A read waits for a cycle in which the decoder does not read the codebook,
+and returns the word from the SRAM.
+
+Pipeline and decode latency
+---------------------------
+
+The latency bound is 28 core cycles from a bin's last accepted sample to its last result leaving
+the result store. The corner turn is scheduled on it.
+
+=====================================  ======  ================================================
+Stage                                  Cycles  Registers
+=====================================  ======  ================================================
+Input                                  1       input register, slot count, bin tags
+Phasor                                 4       sine table, products, rounding, distribution
+Lane                                   4       operand select, products, complex sum, accumulate
+Rounding and store                     2       rounding register, store entry
+=====================================  ======  ================================================
+
+The last sample of a bin (lane ``L-1``, symbol 3) finishes in the accumulator 12 cycles after it
+is accepted and reaches the store two cycles later. The writer reads the bin's entries in channel
+order, one a cycle, starting with channel 0, whose last operation ran three cycles earlier. The
+last entry therefore leaves the store 24 cycles after the bin's last sample, four cycles inside
+the bound. An assertion in ``mimo_decoder`` checks the bound on every bin, and
+``scripts/check_latency.py`` reports the measured figure.
+
+Clocks
+------
+
+``core_clk`` runs at 1.1 GHz (909.09 ps). ``ctrl_clk`` runs at 550 MHz (1,818.18 ps). The SoC's
+clock controller divides ``ctrl_clk`` from ``core_clk``, and every rising edge of ``ctrl_clk`` is
+aligned with a rising edge of ``core_clk``. Both are timed as one synchronous family, and a path
+between them is timed in one core period. There is no asynchronous input.
+
+A signal from the core domain to the control domain is held for at least two core cycles, or
+carried by a level handshake, so the control domain never misses it. A pulse from the control
+domain lasts two core cycles, and the core domain acts on its first cycle only.
+
+Scan shift runs both clocks at 250 MHz. ``scan_en`` switches every flip-flop to shift and every
+clock gate to pass the clock. The SRAMs' chip enables are held low while ``scan_en`` is high.
+
+Resets
+------
+
+``core_rst_n`` and ``ctrl_rst_n`` are active low and synchronous to their own clocks. The SoC's
+reset controller delivers them already synchronized. No flip-flop has an asynchronous reset. Each
+domain registers its reset once before distributing it. The port-facing ready and valid outputs
+also use the raw reset, so they fall at the first edge that samples the reset asserted.
+
+Each domain sees the other's reset state through a registered copy. Every handshake between the
+domains is cleared when either side is reset. Every clock gate's enable includes its domain's
+reset, so gated registers take their reset values.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` must stay low for at least 8 core cycles. The control domain's copy of the core
+reset state takes up to 2 core cycles to follow the registered reset, which takes one, and the
+control side then needs one control cycle (2 core cycles) to drop a pending codebook request. The
+remaining cycles cover the clock gate's latch and margin.
+
+``ctrl_rst_n`` must stay low for at least 4 control cycles (8 core cycles). The core domain's copy
+of the control reset state takes up to 2 core cycles, and the core side then drops its half of a
+codebook handshake in one more.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The frame ends, every pipeline and both corner-turn halves are emptied, the output buffer is
+discarded and ``m_axis_tvalid`` falls. Status bits and counters in the core domain clear. The
+codebook SRAMs keep their content. The control registers keep theirs. A codebook transfer
+already accepted completes with SLVERR and writes nothing, and while the core domain is in reset
+the control side holds ``s_axil_awready`` and ``s_axil_arready`` low for codebook addresses.
+Register accesses continue.
+
+After a core reset the demodulator must restart at sample 0 of a bin (see :doc:`integration`).
+No frame starts before the next ``frame_start``.
+
+Control reset alone
+~~~~~~~~~~~~~~~~~~~
+
+The control registers take their reset values, so ``ENABLE`` clears, and every AXI4-Lite
+handshake is dropped. The current frame finishes with its copied settings, and no new frame
+starts. A codebook row whose commit the core has already taken is written whole. One whose
+request the core has not taken is dropped. Either way the row is never partly written.
+
+Test
+----
+
+Full scan uses eight chains, one of them for ``ctrl_clk`` registers, and no chain mixes clocks.
+Flip-flops are stitched after placement, by location. ``scan_in`` and ``scan_out`` stand in the
+RTL with the outputs tied low until stitching. Clock gates are explicit ``clock_gate`` instances
+whose test enable is ``scan_en``.

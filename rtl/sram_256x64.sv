@@ -1,0 +1,26 @@
+// Corner-turn bank, 256 words of 64 bits
+
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // Hold the macro idle during scan shift so that shifting never writes it.
+  logic macro_enable;
+  assign macro_enable = chip_enable & ~scan_en;
+
+  fakeram_256x64 u_macro (
+    .clk    (clk),
+    .ce_in  (macro_enable),
+    .we_in  (write_enable),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
