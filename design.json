@@ -30,7 +30,17 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=half_rate",
+      "+test=stalls +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=frames +seed=4",
+      "+test=codebook +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ctrl_reset +seed=7",
+      "+test=min_reset +seed=8"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mimo_decoder_model_pkg.sv",

@@ -68,10 +68,12 @@ that was offered but not taken when a core reset starts is withdrawn.
 AXI4-Lite
 ~~~~~~~~~
 
-The slave takes a write when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high. It raises
-``s_axil_awready`` and ``s_axil_wready`` together for one cycle, in the cycle after it has seen
-both valid, and then answers on the B channel. A read is taken by ``s_axil_arready`` in the cycle
-after ``s_axil_arvalid``, and answered on the R channel. One write and one read can be in progress
+The slave registers a write request when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are
+high, and raises ``s_axil_awready`` and ``s_axil_wready`` together for one cycle a cycle later.
+It then answers on the B channel. A read request is registered likewise and taken by
+``s_axil_arready`` a cycle later, then answered on the R channel. The master must hold its valid
+and address until they are taken, as AXI requires. Address bits 1 and 0 are ignored, because
+every access is a whole 32-bit word. One write and one read can be in progress
 at once, and each channel takes no new request until its response has been taken. Every ready
 output is low while the control domain is in reset. ``awprot`` and ``arprot`` are not used and
 have no ports.

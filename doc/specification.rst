@@ -229,7 +229,9 @@ register to its SRAM row. Firmware therefore writes the eight words of a row wit
 word last. The staging register keeps its content between rows.
 
 Codebook writes are accepted only while no frame is in progress and ``ENABLE`` is clear. Any other
-codebook write completes with SLVERR and has no effect, on the staging register too. Codebook reads
+codebook write completes with SLVERR and has no effect, on the staging register too. A commit
+that a core reset ends, or that the core refuses because a frame has just started, also
+completes with SLVERR and writes no row, but its word stays in the staging register. Codebook reads
 are accepted at any time. A read waits for a cycle in which the decoder does not read the codebook,
 and returns the word from the SRAM.
 
@@ -290,9 +292,9 @@ reset state takes up to 2 core cycles to follow the registered reset, which take
 control side then needs one control cycle (2 core cycles) to drop a pending codebook request. The
 remaining cycles cover the clock gate's latch and margin.
 
-``ctrl_rst_n`` must stay low for at least 4 control cycles (8 core cycles). The core domain's copy
-of the control reset state takes up to 2 core cycles, and the core side then drops its half of a
-codebook handshake in one more.
+``ctrl_rst_n`` must stay low for at least 4 control cycles (8 core cycles). The registered
+control reset clears the codebook request, and the core's acknowledge follows the request, so
+the handshake is clear 3 core cycles after the reset is registered.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -24,7 +24,6 @@ package mimo_decoder_pkg;
   localparam int MATRIX_BITS = TRANSMITTERS * SYMBOLS * 2 * COEFFICIENT_WIDTH;
   localparam int CODEBOOK_ROW_BITS = MATRIX_BITS / 2;
   localparam int BANKS = 4;
-  localparam int BANK_DEPTH = 256;
   localparam int BANK_ADDRESS_WIDTH = 8;
   localparam int BANK_WIDTH = 64;
 

@@ -1,0 +1,362 @@
+// Multiply-accumulate lane
+
+module mac_lane
+  import mimo_decoder_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        scan_en,
+  input  logic                        sample_valid,
+  input  logic [2*SAMPLE_WIDTH-1:0]   sample,
+  input  logic [1:0]                  symbol,
+  input  logic                        first_of_frame,
+  input  logic [SHIFT_WIDTH-1:0]      shift,
+  input  logic [MATRIX_BITS-1:0]      matrix,
+  output logic                        coefficient_load,
+  output logic                        result_valid,
+  output logic [1:0]                  result_transmitter,
+  output logic [2*SAMPLE_WIDTH-1:0]   result_data,
+  output logic                        result_first_of_frame
+);
+
+  localparam int ENTRY_WIDTH = 2 * COEFFICIENT_WIDTH;
+  localparam int HALF_WIDTH = SAMPLE_WIDTH / 2;
+  localparam int PRODUCT_WIDTH = COEFFICIENT_WIDTH + HALF_WIDTH;
+  localparam int SUM_WIDTH = COEFFICIENT_WIDTH + SAMPLE_WIDTH + 1;
+  localparam int FRACTION_BITS = 13;
+  localparam int MAX_SHIFT = 2 ** SHIFT_WIDTH - 1;
+  localparam int ROUND_POINT = FRACTION_BITS + MAX_SHIFT;
+  localparam int ALIGNED_WIDTH = ACCUMULATOR_WIDTH + MAX_SHIFT;
+  localparam int TRUNCATED_WIDTH = ALIGNED_WIDTH - ROUND_POINT;
+  localparam logic signed [TRUNCATED_WIDTH:0] SAMPLE_MAX = 2 ** (SAMPLE_WIDTH - 1) - 1;
+  localparam logic signed [TRUNCATED_WIDTH:0] SAMPLE_MIN = -(2 ** (SAMPLE_WIDTH - 1));
+  localparam logic [1:0] LAST_SYMBOL = 2'(SYMBOLS - 1);
+  localparam logic [1:0] LAST_TRANSMITTER = 2'(TRANSMITTERS - 1);
+
+  // check the lane number
+  if (LANE < 0 || LANE >= LANES) begin : g_lane_range
+    $error("mac_lane: LANE %0d is outside 0 to %0d", LANE, LANES - 1);
+  end
+
+  // Round half to even at bit 13 + shift, then saturate. The value is first
+  // shifted left by 7 - shift so that the rounding point is fixed at bit 20.
+  function automatic logic [SAMPLE_WIDTH-1:0] round_accumulator(
+    input logic signed [ACCUMULATOR_WIDTH-1:0] value,
+    input logic [SHIFT_WIDTH-1:0]              shift_amount
+  );
+    logic signed [ALIGNED_WIDTH-1:0] aligned;
+    logic signed [TRUNCATED_WIDTH-1:0] truncated;
+    logic signed [TRUNCATED_WIDTH:0] rounded;
+    logic round_up;
+    aligned = ALIGNED_WIDTH'(value);
+    aligned = aligned <<< (MAX_SHIFT - int'(shift_amount));
+    truncated = aligned[ALIGNED_WIDTH-1:ROUND_POINT];
+    round_up = aligned[ROUND_POINT-1] && (|aligned[ROUND_POINT-2:0] || truncated[0]);
+    rounded = (TRUNCATED_WIDTH + 1)'(truncated) + (TRUNCATED_WIDTH + 1)'(round_up);
+    if (rounded > SAMPLE_MAX) begin
+      return SAMPLE_MAX[SAMPLE_WIDTH-1:0];
+    end
+    if (rounded < SAMPLE_MIN) begin
+      return SAMPLE_MIN[SAMPLE_WIDTH-1:0];
+    end
+    return rounded[SAMPLE_WIDTH-1:0];
+  endfunction
+
+  function automatic logic signed [SUM_WIDTH-1:0] join_halves(
+    input logic signed [PRODUCT_WIDTH-1:0] high,
+    input logic signed [PRODUCT_WIDTH-1:0] low
+  );
+    return (SUM_WIDTH'(high) <<< HALF_WIDTH) + SUM_WIDTH'(low);
+  endfunction
+
+  // capture the sample
+  logic                      sample_clk;
+  logic [2*SAMPLE_WIDTH-1:0] held_sample;
+  logic [1:0]                held_symbol;
+
+  clock_gate u_sample_gate (
+    .clk        (clk),
+    .enable     (sample_valid),
+    .test_enable(scan_en),
+    .gated_clk  (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    held_sample <= sample;
+    held_symbol <= symbol;
+  end
+
+  // Load the coefficients straight from the matrix bus, without logic in
+  // between, because the word must reach every lane in one cycle. The bin's
+  // shift and frame mark are latched with them.
+  logic                   coefficient_clk;
+  logic [MATRIX_BITS-1:0] coefficients;
+  logic [SHIFT_WIDTH-1:0] bin_shift;
+  logic                   bin_first_of_frame;
+
+  assign coefficient_load = sample_valid && symbol == 2'd0;
+
+  clock_gate u_coefficient_gate (
+    .clk        (clk),
+    .enable     (coefficient_load),
+    .test_enable(scan_en),
+    .gated_clk  (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
+    coefficients <= matrix;
+    bin_shift <= shift;
+    bin_first_of_frame <= first_of_frame;
+  end
+
+  // issue one operation per transmitter
+  logic       issue_valid;
+  logic [1:0] issue_transmitter;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_valid <= 1'b0;
+      issue_transmitter <= 2'd0;
+    end else if (sample_valid) begin
+      issue_valid <= 1'b1;
+      issue_transmitter <= 2'd0;
+    end else if (issue_valid) begin
+      issue_valid <= issue_transmitter != LAST_TRANSMITTER;
+      issue_transmitter <= issue_transmitter + 2'd1;
+    end
+  end
+
+  // select the operand
+  logic                      operand_clk;
+  logic                      operand_valid;
+  logic [3:0]                operand_entry;
+  logic [ENTRY_WIDTH-1:0]    operand_coefficient;
+  logic [2*SAMPLE_WIDTH-1:0] operand_sample;
+  logic [1:0]                operand_transmitter;
+  logic                      operand_load;
+  logic                      operand_last;
+  logic [SHIFT_WIDTH-1:0]    operand_shift;
+  logic                      operand_first_of_frame;
+
+  // entry 4t + s
+  assign operand_entry = {issue_transmitter, held_symbol};
+
+  clock_gate u_operand_gate (
+    .clk        (clk),
+    .enable     (issue_valid),
+    .test_enable(scan_en),
+    .gated_clk  (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_coefficient <= coefficients[ENTRY_WIDTH*operand_entry +: ENTRY_WIDTH];
+    operand_sample <= held_sample;
+    operand_transmitter <= issue_transmitter;
+    operand_load <= held_symbol == 2'd0;
+    operand_last <= held_symbol == LAST_SYMBOL;
+    operand_shift <= bin_shift;
+    operand_first_of_frame <= bin_first_of_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= issue_valid;
+    end
+  end
+
+  // Multiply in halves of the sample (signed high byte, unsigned low byte)
+  // to keep each product inside one cycle. Names give the coefficient part
+  // first and the sample part second.
+  logic                                product_clk;
+  logic                                product_valid;
+  logic signed [COEFFICIENT_WIDTH-1:0] coefficient_i;
+  logic signed [COEFFICIENT_WIDTH-1:0] coefficient_q;
+  logic signed [HALF_WIDTH-1:0]        sample_i_high;
+  logic signed [HALF_WIDTH-1:0]        sample_q_high;
+  logic signed [HALF_WIDTH:0]          sample_i_low;
+  logic signed [HALF_WIDTH:0]          sample_q_low;
+  logic signed [PRODUCT_WIDTH-1:0]     product_ii_high;
+  logic signed [PRODUCT_WIDTH-1:0]     product_ii_low;
+  logic signed [PRODUCT_WIDTH-1:0]     product_qq_high;
+  logic signed [PRODUCT_WIDTH-1:0]     product_qq_low;
+  logic signed [PRODUCT_WIDTH-1:0]     product_iq_high;
+  logic signed [PRODUCT_WIDTH-1:0]     product_iq_low;
+  logic signed [PRODUCT_WIDTH-1:0]     product_qi_high;
+  logic signed [PRODUCT_WIDTH-1:0]     product_qi_low;
+  logic [1:0]                          product_transmitter;
+  logic                                product_load;
+  logic                                product_last;
+  logic [SHIFT_WIDTH-1:0]              product_shift;
+  logic                                product_first_of_frame;
+
+  assign coefficient_i = operand_coefficient[COEFFICIENT_WIDTH-1:0];
+  assign coefficient_q = operand_coefficient[ENTRY_WIDTH-1:COEFFICIENT_WIDTH];
+  assign sample_i_high = operand_sample[SAMPLE_WIDTH-1:HALF_WIDTH];
+  assign sample_q_high = operand_sample[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH+HALF_WIDTH];
+  assign sample_i_low = {1'b0, operand_sample[HALF_WIDTH-1:0]};
+  assign sample_q_low = {1'b0, operand_sample[SAMPLE_WIDTH+HALF_WIDTH-1:SAMPLE_WIDTH]};
+
+  clock_gate u_product_gate (
+    .clk        (clk),
+    .enable     (operand_valid),
+    .test_enable(scan_en),
+    .gated_clk  (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_ii_high <= coefficient_i * sample_i_high;
+    product_ii_low <= coefficient_i * sample_i_low;
+    product_qq_high <= coefficient_q * sample_q_high;
+    product_qq_low <= coefficient_q * sample_q_low;
+    product_iq_high <= coefficient_i * sample_q_high;
+    product_iq_low <= coefficient_i * sample_q_low;
+    product_qi_high <= coefficient_q * sample_i_high;
+    product_qi_low <= coefficient_q * sample_i_low;
+    product_transmitter <= operand_transmitter;
+    product_load <= operand_load;
+    product_last <= operand_last;
+    product_shift <= operand_shift;
+    product_first_of_frame <= operand_first_of_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= operand_valid;
+    end
+  end
+
+  // add the complex parts
+  logic                        sum_clk;
+  logic                        sum_valid;
+  logic signed [SUM_WIDTH-1:0] sum_i;
+  logic signed [SUM_WIDTH-1:0] sum_q;
+  logic [1:0]                  sum_transmitter;
+  logic                        sum_load;
+  logic                        sum_last;
+  logic [SHIFT_WIDTH-1:0]      sum_shift;
+  logic                        sum_first_of_frame;
+
+  clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (product_valid),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_i <= join_halves(product_ii_high, product_ii_low) - join_halves(product_qq_high, product_qq_low);
+    sum_q <= join_halves(product_iq_high, product_iq_low) + join_halves(product_qi_high, product_qi_low);
+    sum_transmitter <= product_transmitter;
+    sum_load <= product_load;
+    sum_last <= product_last;
+    sum_shift <= product_shift;
+    sum_first_of_frame <= product_first_of_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+  end
+
+  // Share one adder between the four accumulators. Symbol 0 loads the sum
+  // instead of adding it.
+  /* verilator lint_off MULTIDRIVEN */
+  // Each accumulator pair is written on its own gated clock.
+  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_i [TRANSMITTERS];
+  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_q [TRANSMITTERS];
+  /* verilator lint_on MULTIDRIVEN */
+  logic signed [ACCUMULATOR_WIDTH-1:0] addend_i;
+  logic signed [ACCUMULATOR_WIDTH-1:0] addend_q;
+  logic signed [ACCUMULATOR_WIDTH-1:0] accumulated_i;
+  logic signed [ACCUMULATOR_WIDTH-1:0] accumulated_q;
+
+  always_comb begin
+    addend_i = sum_load ? '0 : accumulator_i[sum_transmitter];
+    addend_q = sum_load ? '0 : accumulator_q[sum_transmitter];
+    accumulated_i = addend_i + ACCUMULATOR_WIDTH'(sum_i);
+    accumulated_q = addend_q + ACCUMULATOR_WIDTH'(sum_q);
+  end
+
+  for (genvar t = 0; t < TRANSMITTERS; t++) begin : g_accumulator
+    logic accumulator_clk;
+
+    clock_gate u_accumulator_gate (
+      .clk        (clk),
+      .enable     (sum_valid && sum_transmitter == 2'(t)),
+      .test_enable(scan_en),
+      .gated_clk  (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk) begin
+      accumulator_i[t] <= accumulated_i;
+      accumulator_q[t] <= accumulated_q;
+    end
+  end
+
+  // Carry the bin's shift and frame mark along with its last symbol, because
+  // the next bin may already have replaced the latched copies.
+  logic                   round_clk;
+  logic                   round_request;
+  logic                   round_valid;
+  logic [1:0]             round_transmitter;
+  logic [SHIFT_WIDTH-1:0] round_shift;
+  logic                   round_first_of_frame;
+
+  assign round_request = sum_valid && sum_last;
+
+  clock_gate u_round_gate (
+    .clk        (clk),
+    .enable     (round_request),
+    .test_enable(scan_en),
+    .gated_clk  (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
+    round_transmitter <= sum_transmitter;
+    round_shift <= sum_shift;
+    round_first_of_frame <= sum_first_of_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= round_request;
+    end
+  end
+
+  // round and saturate
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (round_valid),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_data[SAMPLE_WIDTH-1:0] <= round_accumulator(accumulator_i[round_transmitter], round_shift);
+    result_data[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH] <= round_accumulator(accumulator_q[round_transmitter], round_shift);
+    result_transmitter <= round_transmitter;
+    result_first_of_frame <= round_first_of_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= round_valid;
+    end
+  end
+
+endmodule
