@@ -126,7 +126,8 @@ Codebook write while ENABLE is set              SLVERR, no effect
 Codebook write and ``frame_start`` together     The frame cannot start while ENABLE is clear,
                                                 so the write stands
 Codebook access during a core reset             Not accepted until the core leaves reset
-Codebook access accepted before a core reset    SLVERR, nothing written, read data 0
+Codebook access accepted before a core reset    SLVERR, nothing written, read data 0, unless
+                                                the core had already carried it out (OKAY)
 Codebook write when ``ctrl_rst_n`` falls        Row written whole or not at all (order free)
 Register access during a core reset             Completes normally
 Any access during a control reset               Not accepted, readies low

@@ -28,9 +28,10 @@ Sizing
 ------
 
 ``LANES`` (``L``, in ``mimo_decoder_pkg``) sets the number of receive channels that one decoder
-serves. It may be 2, 3 or 4, and is 4 in this implementation. With ``L`` lanes a decoder handles
-``4L`` virtual channels and the SoC carries ``16/L`` decoders. Every index below is written in
-terms of ``L``.
+serves. It may be 2, 3 or 4, and is 2 in this implementation, the count nearest the planned
+50,000 placed cells (``runs/lanes.rst``). With ``L`` lanes a decoder handles ``4L`` virtual
+channels and the SoC carries ``16/L`` decoders, so eight decoders at ``L = 2``. Every index below
+is written in terms of ``L``.
 
 Sample order
 ------------
@@ -231,7 +232,8 @@ word last. The staging register keeps its content between rows.
 Codebook writes are accepted only while no frame is in progress and ``ENABLE`` is clear. Any other
 codebook write completes with SLVERR and has no effect, on the staging register too. A commit
 that a core reset ends, or that the core refuses because a frame has just started, also
-completes with SLVERR and writes no row, but its word stays in the staging register. Codebook reads
+completes with SLVERR and writes no row. The staging register's content is then undefined, so
+after such an SLVERR firmware writes all eight words of the row again. Codebook reads
 are accepted at any time. A read waits for a cycle in which the decoder does not read the codebook,
 and returns the word from the SRAM.
 
@@ -301,10 +303,15 @@ Core reset alone
 
 The frame ends, every pipeline and both corner-turn halves are emptied, the output buffer is
 discarded and ``m_axis_tvalid`` falls. Status bits and counters in the core domain clear. The
-codebook SRAMs keep their content. The control registers keep theirs. A codebook transfer
-already accepted completes with SLVERR and writes nothing, and while the core domain is in reset
-the control side holds ``s_axil_awready`` and ``s_axil_arready`` low for codebook addresses.
-Register accesses continue.
+codebook SRAMs keep their content. The control registers keep theirs. Register accesses
+continue.
+
+The control side samples ``core_rst_n`` at each of its edges and also keeps a registered copy of
+the core reset state. From the first control edge that samples ``core_rst_n`` low until that copy
+clears, it holds ``s_axil_awready`` and ``s_axil_arready`` low for codebook addresses. A codebook
+transfer accepted before then whose row commit or read the core has not yet carried out completes
+with SLVERR, writes no row and returns read data 0. One that the core has already carried out
+completes normally.
 
 After a core reset the demodulator must restart at sample 0 of a bin (see :doc:`integration`).
 No frame starts before the next ``frame_start``.

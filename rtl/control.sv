@@ -39,6 +39,7 @@ module control
 
   input  logic                   frame_active,
   input  logic                   core_in_reset,
+  input  logic                   core_rst_n,
   input  logic                   restart_sticky,
   input  logic                   tlast_error_sticky,
   input  logic [15:0]            restart_count,
@@ -72,10 +73,15 @@ module control
 
   // core reset state
   logic core_reset_seen;
+  logic core_idle;
 
   always_ff @(posedge ctrl_clk) begin
     core_reset_seen <= core_in_reset;
   end
+
+  // Hold codebook readies low from the first edge that samples the core reset port, because
+  // the registered copy follows it two to four core cycles later.
+  assign core_idle = core_rst_n & ~core_reset_seen;
 
   // channel state
   logic        write_pending;
@@ -137,7 +143,7 @@ module control
   // master holds valid until it is accepted, so a high ready always completes the handshake.
   always_ff @(posedge ctrl_clk) begin
     write_pending <= ~ctrl_reset & (write_capture | write_pending & ~write_ready);
-    write_ready <= ctrl_rst_n & write_pending & ~write_ready & (~write_to_codebook | ~core_reset_seen & ~read_claims_codebook);
+    write_ready <= ctrl_rst_n & write_pending & ~write_ready & (~write_to_codebook | core_idle & ~read_claims_codebook);
     write_waiting <= ~ctrl_reset & (write_codebook_issue | write_waiting & ~codebook_done);
     write_response <= ctrl_rst_n & (write_ready & ~write_codebook_issue | write_waiting & codebook_done | write_response & ~s_axil_bready);
   end
@@ -292,7 +298,7 @@ module control
   // run read channel
   always_ff @(posedge ctrl_clk) begin
     read_pending <= ~ctrl_reset & (read_capture | read_pending & ~read_ready);
-    read_ready <= ctrl_rst_n & read_pending & ~read_ready & (~read_from_codebook | ~core_reset_seen & ~write_claims_codebook);
+    read_ready <= ctrl_rst_n & read_pending & ~read_ready & (~read_from_codebook | core_idle & ~write_claims_codebook);
     read_waiting <= ~ctrl_reset & (read_codebook_issue | read_waiting & ~codebook_done);
     read_response <= ctrl_rst_n & (read_ready & ~read_from_codebook | read_waiting & codebook_done | read_response & ~s_axil_rready);
   end

@@ -115,6 +115,7 @@ module mimo_decoder
     .index_seed           (index_seed),
     .frame_active         (frame_active),
     .core_in_reset        (core_reset),
+    .core_rst_n           (core_rst_n),
     .restart_sticky       (restart_sticky),
     .tlast_error_sticky   (tlast_error_sticky),
     .restart_count        (restart_count),

@@ -3,7 +3,7 @@
 package mimo_decoder_pkg;
 
   // receive channels per decoder, 2 to 4
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   localparam int TRANSMITTERS = 4;
   localparam int SYMBOLS = 4;
