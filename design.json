@@ -37,6 +37,7 @@
       "+test=backpressure +seed=3",
       "+test=frames +seed=4",
       "+test=codebook +seed=5",
+      "+test=meet +seed=9",
       "+test=core_reset +seed=6",
       "+test=ctrl_reset +seed=7",
       "+test=min_reset +seed=8"

@@ -78,8 +78,14 @@ at once, and each channel takes no new request until its response has been taken
 output is low while the control domain is in reset. ``awprot`` and ``arprot`` are not used and
 have no ports.
 
-An address outside the register map and the codebook is answered with SLVERR, and a read of it
-returns 0. A write to a read-only field is ignored.
+A register write changes only the bytes whose ``s_axil_wstrb`` bit is set, and so does a write
+to the codebook's staging register. An address outside the register map and the codebook is
+answered with SLVERR, and a read of it returns 0. A write to a read-only field is ignored.
+
+The codebook has one path between the clocks, so codebook transfers are served one at a time.
+While a codebook write or read is in progress, the other channel holds its ready low for a
+codebook address until the first transfer has been answered. When both arrive together, the write
+goes first. Register accesses are never held by codebook traffic.
 
 Registers
 ---------
@@ -121,6 +127,7 @@ Requests that meet
 Case                                            Outcome
 ==============================================  =================================================
 Codebook read while the decoder reads           The decoder reads first, the AXI read waits
+Codebook write and codebook read together       One at a time, the write first
 Codebook write while a frame is in progress     SLVERR, no effect
 Codebook write while ENABLE is set              SLVERR, no effect
 Codebook write and ``frame_start`` together     The frame cannot start while ENABLE is clear,

@@ -206,9 +206,13 @@ first tile's half is free.
 A frame accepts ``128 * TILES`` bins. ``TILES = 0`` gives a frame that accepts no bins and ends at
 once. After the last bin the input stays not ready until the next strobe.
 
+The decoder registers ``frame_start``, so a strobe sampled at one clock edge acts from the next.
+A bin whose first sample is accepted at that next edge still belongs to the current frame.
+
 A strobe that arrives before the current frame has accepted its last bin is an early strobe. The
-decoder finishes the current bin (a strobe at a bin boundary takes effect at once) and then
-restarts with the new settings. The incomplete tile is discarded without output: its bins are
+decoder finishes the bin in progress (a bin is in progress once its first sample has been
+accepted, counting the edge after the strobe) and then restarts with the new settings. With no
+bin in progress the restart begins at once. The incomplete tile is discarded without output: its bins are
 still decoded and written, but the writer starts the new frame's tile 0 in the same half when the
 first-of-frame mark reaches it. The sticky bit ``RESTART`` is set and ``RESTART_COUNT`` counts the
 event. Tiles that were already complete are delivered as usual, before the new frame's first tile.

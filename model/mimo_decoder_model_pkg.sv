@@ -234,7 +234,7 @@ package mimo_decoder_model_pkg;
     return address[12];
   endfunction
 
-  // SRAM (t div 2), row = matrix, word p = 4 (t mod 2) + s
+  // locate SRAM t div 2, row m, word 4 (t mod 2) + s
   function automatic void codebook_location(input logic [12:0] address, output int sram,
                                             output int row, output int word);
     int entry;
@@ -273,7 +273,8 @@ package mimo_decoder_model_pkg;
       forget_staging();
     endfunction
 
-    // The staging register has no stated state after a control reset, so its content is dropped then.
+    // Drop the staging register after a control reset or a commit that a core reset refused, because its
+    // content is undefined then.
     function void forget_staging();
       for (int word = 0; word < 8; word++) begin
         staging[word] = '0;
@@ -281,7 +282,7 @@ package mimo_decoder_model_pkg;
       end
     endfunction
 
-    // Word update of the staging register alone, as for a commit that a core reset ended
+    // stage one word without a commit
     function void stage(logic [12:0] address, logic [31:0] data, logic [3:0] strobe);
       int sram;
       int row;
@@ -438,6 +439,8 @@ package mimo_decoder_model_pkg;
       frame_open = new_settings.tiles != 0;
     endfunction
 
+    // Call at the edge after the one that samples the strobe, once that edge's sample has been taken. A bin
+    // with a sample by then finishes in the current frame.
     function int strobe(frame_settings_t new_settings, bit enable);
       if (!enable) return STROBE_IGNORED;
       frame_count = (frame_count + 1) % 65536;
@@ -499,7 +502,7 @@ package mimo_decoder_model_pkg;
       sample_count = sample_count + 1;
       if (sample_count < bin_samples_count()) return flags;
 
-      // complete the bin
+      // decode a complete bin
       sample_count = 0;
       flags = flags | SAMPLE_BIN_DONE | decode(bins_accepted % MODEL_TILE_BINS);
       bins_accepted = bins_accepted + 1;
@@ -578,26 +581,28 @@ package mimo_decoder_model_pkg;
       return RESPONSE_OKAY;
     endfunction
 
-    // Apply a write that was answered OKAY; register writes use every byte.
+    // Apply a write that was answered OKAY, byte by byte under its strobes.
     function void write(logic [12:0] address, logic [31:0] data, logic [3:0] strobe);
+      logic [31:0] mask;
       if (is_codebook(address)) begin
         codebook.write(address, data, strobe);
         return;
       end
+      for (int b = 0; b < 4; b++) mask[8 * b +: 8] = {8{strobe[b]}};
       case (word_address(address))
         ADDRESS_CONTROL: begin
-          enable = data[0];
-          shift = data[10:8];
+          if (strobe[0]) enable = data[0];
+          if (strobe[1]) shift = data[10:8];
         end
-        ADDRESS_TILES: tiles = data[7:0];
-        ADDRESS_PHASE_SEED: phase_seed = data;
-        ADDRESS_INDEX_SEED: index_seed = data;
-        ADDRESS_STATUS: stream.clear_sticky(data);
+        ADDRESS_TILES: if (strobe[0]) tiles = data[7:0];
+        ADDRESS_PHASE_SEED: phase_seed = (phase_seed & ~mask) | (data & mask);
+        ADDRESS_INDEX_SEED: index_seed = (index_seed & ~mask) | (data & mask);
+        ADDRESS_STATUS: stream.clear_sticky(data & mask);
         default: ;
       endcase
     endfunction
 
-    // Expected read data; returns 0 where the data is not known.
+    // Give the expected read, and return 0 where the data is not known.
     function bit read(input logic [12:0] address, input bit core_reset, output logic [1:0] response,
                       output logic [31:0] data);
       response = RESPONSE_OKAY;

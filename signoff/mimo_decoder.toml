@@ -20,3 +20,22 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Power from the sustained workload, from the frame strobe to the last word
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# Every AXI4-Lite access is a whole word, so the byte offset is not read.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "byte offset within a 32-bit word; every access is a whole word"
+
+# The slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "only OKAY and SLVERR are answered, whose low bits are both 0"
