@@ -39,3 +39,10 @@ reason = "byte offset within a 32-bit word; every access is a whole word"
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "only OKAY and SLVERR are answered, whose low bits are both 0"
+
+# Scan flops and chains are added by the flow, after synthesis.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
