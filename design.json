@@ -19,14 +19,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.90909, "target_ns": 0.90909},
-    {"port": "ctrl_clk", "period_ns": 1.81818, "target_ns": 1.81818}
+    {
+      "port": "core_clk",
+      "period_ns": 0.90909,
+      "target_ns": 0.90909
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 1.81818,
+      "target_ns": 1.81818
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "mimo_decoder_tb",
-    "files": ["model/mimo_decoder_model_pkg.sv", "tb/mimo_decoder_tb.sv"],
+    "files": [
+      "model/mimo_decoder_model_pkg.sv",
+      "tb/mimo_decoder_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -45,9 +66,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mimo_decoder_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_bin", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_bin",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
