@@ -51,3 +51,13 @@ CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    ODB=$(CHECK_ODB)
+
+# Continuous integration: the function checks in signoff, the project's own RTL checks and
+# the flow through global placement with its early sign-off and floorplan check
+.PHONY: ci
+ci:
+	signoff run signoff/mimo_decoder.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	scripts/check_reset.sh
+	scripts/check_latency.sh
+	$(MAKE) --no-print-directory ci-flow
+	@echo "ci: 4 passed, 0 failed"
