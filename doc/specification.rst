@@ -251,17 +251,21 @@ the result store. The corner turn is scheduled on it.
 Stage                                  Cycles  Registers
 =====================================  ======  ================================================
 Input                                  1       input register, slot count, bin tags
-Phasor                                 4       sine table, products, rounding, distribution
-Lane                                   4       operand select, products, complex sum, accumulate
+Phasor                                 4       sine table, products, sums, rounding
+Lane                                   5       sample, operand select, products, complex sum,
+                                               accumulate
 Rounding and store                     2       rounding register, store entry
 =====================================  ======  ================================================
 
-The last sample of a bin (lane ``L-1``, symbol 3) finishes in the accumulator 12 cycles after it
-is accepted and reaches the store two cycles later. The writer reads the bin's entries in channel
-order, one a cycle, starting with channel 0, whose last operation ran three cycles earlier. The
-last entry therefore leaves the store 24 cycles after the bin's last sample, four cycles inside
-the bound. An assertion in ``mimo_decoder`` checks the bound on every bin, and
-``scripts/check_latency.py`` reports the measured figure.
+Each product stage holds a carry-save product (a sum word and a carry word) with no carry
+propagation, and the stage after it compresses the terms and adds once. This keeps every stage
+of the multiply inside the 909 ps cycle at the slow corner.
+
+The writer reads a bin's entries in channel order, one a cycle, starting with channel 0, whose
+last operation (lane 0, symbol 3) ran ``L - 1`` cycles before that of the bin's last sample. At
+``L = 2`` the last entry leaves the store 19 cycles after the bin's last sample, nine cycles
+inside the bound. An assertion in ``mimo_decoder`` checks the bound on every bin, and
+``scripts/check_latency.sh`` measures the figure over two tiles at full rate.
 
 Clocks
 ------

@@ -22,9 +22,8 @@ module mac_lane
 );
 
   localparam int ENTRY_WIDTH = 2 * COEFFICIENT_WIDTH;
-  localparam int HALF_WIDTH = SAMPLE_WIDTH / 2;
-  localparam int PRODUCT_WIDTH = COEFFICIENT_WIDTH + HALF_WIDTH;
   localparam int SUM_WIDTH = COEFFICIENT_WIDTH + SAMPLE_WIDTH + 1;
+  localparam int ROWS = SAMPLE_WIDTH + 1;
   localparam int FRACTION_BITS = 13;
   localparam int MAX_SHIFT = 2 ** SHIFT_WIDTH - 1;
   localparam int ROUND_POINT = FRACTION_BITS + MAX_SHIFT;
@@ -64,11 +63,62 @@ module mac_lane
     return rounded[SAMPLE_WIDTH-1:0];
   endfunction
 
-  function automatic logic signed [SUM_WIDTH-1:0] join_halves(
-    input logic signed [PRODUCT_WIDTH-1:0] high,
-    input logic signed [PRODUCT_WIDTH-1:0] low
+  // add three words into a sum and a carry word, with a carry into bit 0
+  function automatic logic [2*SUM_WIDTH-1:0] add_carry_save(
+    input logic [SUM_WIDTH-1:0] first,
+    input logic [SUM_WIDTH-1:0] second,
+    input logic [SUM_WIDTH-1:0] third,
+    input logic                 carry_in
   );
-    return (SUM_WIDTH'(high) <<< HALF_WIDTH) + SUM_WIDTH'(low);
+    logic [SUM_WIDTH-1:0] carry;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    carry[0] = carry_in;
+    return {carry, first ^ second ^ third};
+  endfunction
+
+  // Multiply into a sum and a carry word, one row per sample bit. The sign
+  // row takes the inverted coefficient, and the last row adds the one that
+  // completes its negation. Every row keeps 16 bits with its sign bit
+  // inverted instead of being sign-extended, and the last row also takes
+  // back the 2^(row + 15) that each inversion adds. Both words are as wide
+  // as the complex sum, because only their sum is exact.
+  function automatic logic [2*SUM_WIDTH-1:0] multiply_carry_save(
+    input logic [COEFFICIENT_WIDTH-1:0] coefficient,
+    input logic [SAMPLE_WIDTH-1:0]      multiplier
+  );
+    logic [SUM_WIDTH-1:0]         rows [ROWS];
+    logic [COEFFICIENT_WIDTH-1:0] partial;
+    logic [SUM_WIDTH-1:0]         offset;
+    int count;
+    int kept;
+    offset = '0;
+    for (int row = 0; row < SAMPLE_WIDTH; row++) begin
+      if (row == SAMPLE_WIDTH - 1) begin
+        partial = multiplier[row] ? ~coefficient : '0;
+      end else begin
+        partial = multiplier[row] ? coefficient : '0;
+      end
+      partial[COEFFICIENT_WIDTH-1] = !partial[COEFFICIENT_WIDTH-1];
+      rows[row] = SUM_WIDTH'(partial) << row;
+      offset -= SUM_WIDTH'(1) << (row + COEFFICIENT_WIDTH - 1);
+    end
+    rows[SAMPLE_WIDTH] = offset + (SUM_WIDTH'(multiplier[SAMPLE_WIDTH-1]) << (SAMPLE_WIDTH - 1));
+
+    // compress three rows into two until two are left
+    count = ROWS;
+    while (count > 2) begin
+      kept = 0;
+      for (int row = 0; row + 2 < count; row += 3) begin
+        {rows[kept+1], rows[kept]} = add_carry_save(rows[row], rows[row+1], rows[row+2], 1'b0);
+        kept += 2;
+      end
+      for (int row = count - count % 3; row < count; row++) begin
+        rows[kept] = rows[row];
+        kept += 1;
+      end
+      count = kept;
+    end
+    return {rows[1], rows[0]};
   endfunction
 
   // capture the sample
@@ -168,25 +218,23 @@ module mac_lane
     end
   end
 
-  // Multiply in halves of the sample (signed high byte, unsigned low byte)
-  // to keep each product inside one cycle. Names give the coefficient part
-  // first and the sample part second.
+  // Multiply without the final add, because a whole 16x16 product with its
+  // carry-propagate add does not fit in one cycle at the slow corner. Names
+  // give the coefficient part first and the sample part second.
   logic                                product_clk;
   logic                                product_valid;
-  logic signed [COEFFICIENT_WIDTH-1:0] coefficient_i;
-  logic signed [COEFFICIENT_WIDTH-1:0] coefficient_q;
-  logic signed [HALF_WIDTH-1:0]        sample_i_high;
-  logic signed [HALF_WIDTH-1:0]        sample_q_high;
-  logic signed [HALF_WIDTH:0]          sample_i_low;
-  logic signed [HALF_WIDTH:0]          sample_q_low;
-  logic signed [PRODUCT_WIDTH-1:0]     product_ii_high;
-  logic signed [PRODUCT_WIDTH-1:0]     product_ii_low;
-  logic signed [PRODUCT_WIDTH-1:0]     product_qq_high;
-  logic signed [PRODUCT_WIDTH-1:0]     product_qq_low;
-  logic signed [PRODUCT_WIDTH-1:0]     product_iq_high;
-  logic signed [PRODUCT_WIDTH-1:0]     product_iq_low;
-  logic signed [PRODUCT_WIDTH-1:0]     product_qi_high;
-  logic signed [PRODUCT_WIDTH-1:0]     product_qi_low;
+  logic [COEFFICIENT_WIDTH-1:0]        coefficient_i;
+  logic [COEFFICIENT_WIDTH-1:0]        coefficient_q;
+  logic [SAMPLE_WIDTH-1:0]             sample_i;
+  logic [SAMPLE_WIDTH-1:0]             sample_q;
+  logic [SUM_WIDTH-1:0]                product_ii_sum;
+  logic [SUM_WIDTH-1:0]                product_ii_carry;
+  logic [SUM_WIDTH-1:0]                product_qq_sum;
+  logic [SUM_WIDTH-1:0]                product_qq_carry;
+  logic [SUM_WIDTH-1:0]                product_iq_sum;
+  logic [SUM_WIDTH-1:0]                product_iq_carry;
+  logic [SUM_WIDTH-1:0]                product_qi_sum;
+  logic [SUM_WIDTH-1:0]                product_qi_carry;
   logic [1:0]                          product_transmitter;
   logic                                product_load;
   logic                                product_last;
@@ -195,10 +243,8 @@ module mac_lane
 
   assign coefficient_i = operand_coefficient[COEFFICIENT_WIDTH-1:0];
   assign coefficient_q = operand_coefficient[ENTRY_WIDTH-1:COEFFICIENT_WIDTH];
-  assign sample_i_high = operand_sample[SAMPLE_WIDTH-1:HALF_WIDTH];
-  assign sample_q_high = operand_sample[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH+HALF_WIDTH];
-  assign sample_i_low = {1'b0, operand_sample[HALF_WIDTH-1:0]};
-  assign sample_q_low = {1'b0, operand_sample[SAMPLE_WIDTH+HALF_WIDTH-1:SAMPLE_WIDTH]};
+  assign sample_i = operand_sample[SAMPLE_WIDTH-1:0];
+  assign sample_q = operand_sample[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH];
 
   clock_gate u_product_gate (
     .clk        (clk),
@@ -208,14 +254,10 @@ module mac_lane
   );
 
   always_ff @(posedge product_clk) begin
-    product_ii_high <= coefficient_i * sample_i_high;
-    product_ii_low <= coefficient_i * sample_i_low;
-    product_qq_high <= coefficient_q * sample_q_high;
-    product_qq_low <= coefficient_q * sample_q_low;
-    product_iq_high <= coefficient_i * sample_q_high;
-    product_iq_low <= coefficient_i * sample_q_low;
-    product_qi_high <= coefficient_q * sample_i_high;
-    product_qi_low <= coefficient_q * sample_i_low;
+    {product_ii_carry, product_ii_sum} <= multiply_carry_save(coefficient_i, sample_i);
+    {product_qq_carry, product_qq_sum} <= multiply_carry_save(coefficient_q, sample_q);
+    {product_iq_carry, product_iq_sum} <= multiply_carry_save(coefficient_i, sample_q);
+    {product_qi_carry, product_qi_sum} <= multiply_carry_save(coefficient_q, sample_i);
     product_transmitter <= operand_transmitter;
     product_load <= operand_load;
     product_last <= operand_last;
@@ -231,16 +273,34 @@ module mac_lane
     end
   end
 
-  // add the complex parts
-  logic                        sum_clk;
-  logic                        sum_valid;
-  logic signed [SUM_WIDTH-1:0] sum_i;
-  logic signed [SUM_WIDTH-1:0] sum_q;
-  logic [1:0]                  sum_transmitter;
-  logic                        sum_load;
-  logic                        sum_last;
-  logic [SHIFT_WIDTH-1:0]      sum_shift;
-  logic                        sum_first_of_frame;
+  // Add the complex parts. The four product words of each part are first
+  // compressed to two, so that a single two-word add remains. The qq words
+  // are subtracted by inverting them, and the two ones that this needs go
+  // into the free lowest bits of the carry words.
+  logic                          sum_clk;
+  logic                          sum_valid;
+  logic [SUM_WIDTH-1:0]          partial_i_sum;
+  logic [SUM_WIDTH-1:0]          partial_i_carry;
+  logic [SUM_WIDTH-1:0]          partial_q_sum;
+  logic [SUM_WIDTH-1:0]          partial_q_carry;
+  logic [SUM_WIDTH-1:0]          compressed_i_sum;
+  logic [SUM_WIDTH-1:0]          compressed_i_carry;
+  logic [SUM_WIDTH-1:0]          compressed_q_sum;
+  logic [SUM_WIDTH-1:0]          compressed_q_carry;
+  logic signed [SUM_WIDTH-1:0]   sum_i;
+  logic signed [SUM_WIDTH-1:0]   sum_q;
+  logic [TRANSMITTERS-1:0]       sum_select;
+  logic [1:0]                    sum_transmitter;
+  logic                          sum_last;
+  logic [SHIFT_WIDTH-1:0]        sum_shift;
+  logic                          sum_first_of_frame;
+
+  always_comb begin
+    {partial_i_carry, partial_i_sum} = add_carry_save(product_ii_sum, product_ii_carry, ~product_qq_sum, 1'b1);
+    {compressed_i_carry, compressed_i_sum} = add_carry_save(partial_i_sum, partial_i_carry, ~product_qq_carry, 1'b1);
+    {partial_q_carry, partial_q_sum} = add_carry_save(product_iq_sum, product_iq_carry, product_qi_sum, 1'b0);
+    {compressed_q_carry, compressed_q_sum} = add_carry_save(partial_q_sum, partial_q_carry, product_qi_carry, 1'b0);
+  end
 
   clock_gate u_sum_gate (
     .clk        (clk),
@@ -249,11 +309,15 @@ module mac_lane
     .gated_clk  (sum_clk)
   );
 
+  // Decode the accumulator to add here, one-hot and empty for symbol 0, so
+  // that the accumulate stage selects with a single AND-OR level.
   always_ff @(posedge sum_clk) begin
-    sum_i <= join_halves(product_ii_high, product_ii_low) - join_halves(product_qq_high, product_qq_low);
-    sum_q <= join_halves(product_iq_high, product_iq_low) + join_halves(product_qi_high, product_qi_low);
+    sum_i <= compressed_i_sum + compressed_i_carry;
+    sum_q <= compressed_q_sum + compressed_q_carry;
+    for (int t = 0; t < TRANSMITTERS; t++) begin
+      sum_select[t] <= !product_load && product_transmitter == 2'(t);
+    end
     sum_transmitter <= product_transmitter;
-    sum_load <= product_load;
     sum_last <= product_last;
     sum_shift <= product_shift;
     sum_first_of_frame <= product_first_of_frame;
@@ -267,8 +331,8 @@ module mac_lane
     end
   end
 
-  // Share one adder between the four accumulators. Symbol 0 loads the sum
-  // instead of adding it.
+  // Share one adder between the four accumulators. Symbol 0 selects no
+  // accumulator, so it loads the sum.
   /* verilator lint_off MULTIDRIVEN */
   // Each accumulator pair is written on its own gated clock.
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_i [TRANSMITTERS];
@@ -280,8 +344,12 @@ module mac_lane
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulated_q;
 
   always_comb begin
-    addend_i = sum_load ? '0 : accumulator_i[sum_transmitter];
-    addend_q = sum_load ? '0 : accumulator_q[sum_transmitter];
+    addend_i = '0;
+    addend_q = '0;
+    for (int t = 0; t < TRANSMITTERS; t++) begin
+      addend_i |= sum_select[t] ? accumulator_i[t] : '0;
+      addend_q |= sum_select[t] ? accumulator_q[t] : '0;
+    end
     accumulated_i = addend_i + ACCUMULATOR_WIDTH'(sum_i);
     accumulated_q = addend_q + ACCUMULATOR_WIDTH'(sum_q);
   end

@@ -20,6 +20,5 @@ cells. Already at synthesis, four lanes are 40% over it and three lanes 13% over
 lanes are 12% under and leave room for what placement adds. ``LANES`` is therefore 2. A decoder
 then serves two receive channels and eight virtual channels, and the SoC carries eight decoders.
 
-The lane is the largest unit, at about 11,000 cells each. Its complex multiply uses four real
-multipliers, each split into two 16x8 products to fit the 909 ps cycle. No function was cut
+The lane is the largest unit, at about 11,000 cells each in this synthesis. No function was cut
 or added to reach the size.
