@@ -1,0 +1,26 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow corner (SS, 0.63 V,
+100 C) with 5% derates and 27 ps of uncertainty, on placement parasitics with ideal clocks until
+the clock tree is built. Area is the standard-cell area reported by the flow, macros included.
+Hold, overflow and DRC are blank until the run reaches the stage that gives them.
+
+===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
+Run                  Stage             LANES   Cells   WNS (ps)   TNS (ps)  Hold   Overflow  DRC  Area (um2)
+===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
+synth-lanes4         synthesis         4       69,765                                             17,598
+synth-lanes3         synthesis         3       56,343                                             15,901
+synth-lanes2         synthesis         2       44,169                                             14,332
+place-lanes4         detailed place    4       76,867  -1,206     -29,875                         19,285
+place-lanes2-speed   detailed place    2       49,789  -1,343     -48,155                         15,616
+place-lanes2-area    detailed place    2       53,061  +26.3      0
+place-carry-save     detailed place    2       49,671  -24.9
+===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
+
+Records:
+
+* :doc:`lanes`: the lane count from the trial synthesis (``synth-lanes*``, ``place-lanes2-speed``).
+* :doc:`scan_enable`: the unbuffered scan enable (``place-lanes4``, ``place-lanes2-speed``).
+* :doc:`multiply`: the multiply stages and the synthesis script (``place-lanes2-speed``,
+  ``place-lanes2-area``, ``place-carry-save``).
