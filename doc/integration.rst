@@ -45,10 +45,10 @@ Decoded output
 --------------
 
 The range-transform engine takes ``m_axis_*`` at the east edge with the same 360 ps budget. It
-must accept at least one word every second cycle, on average over each tile of 1,024 words.
-That is one decoded sample per cycle. The decoder's 16-word output buffer covers the reader's
-start delay at that rate, so the input keeps 16 cycles per bin. A slower sink slows the input at
-tile boundaries and never loses data.
+must accept at least one word every second cycle on average over each tile (512 words with two
+lanes), which is one decoded sample per cycle. The decoder's 16-word output buffer covers the
+reader's start delay at that rate, so the input keeps 16 cycles per bin. A slower sink slows the
+input at tile boundaries and never loses data.
 
 The engine must restart its tile count on a word with ``m_axis_tuser`` high, which marks the first
 word of a frame's first tile. After an early strobe the incomplete tile is never delivered, and

@@ -189,10 +189,12 @@ admitted at the input only when its half is free.
 Sink rate
 ~~~~~~~~~
 
-A sink that takes exactly one word every second cycle (one decoded sample per cycle) drains a
-tile of 1,024 words in 2,048 cycles. The reader starts about 30 cycles after a tile's last input
-sample, and the 16-word buffer absorbs that delay, so the input keeps 16 cycles per bin. A sink
-slower than one word in two cycles slows the input at tile boundaries.
+A tile takes 2,048 input cycles and gives ``256 L`` words. A sink that takes one word every second
+cycle (one decoded sample per cycle) drains it in ``512 L`` cycles: 1,024 at ``L = 2`` and all
+2,048 at ``L = 4``. The reader starts a few tens of cycles after a tile's last input sample, and
+the 16-word buffer absorbs that start delay, so even at ``L = 4`` the input keeps 16 cycles per
+bin. A sink slower than one word in two cycles, averaged over a tile, slows the input at tile
+boundaries and loses no data.
 
 Frames
 ------
