@@ -17,22 +17,114 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
     DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan
+.PHONY: synth floorplan place cts route final views signoff ci-flow check-floorplan
 
-synth:
+# Stage stamps. Each stage leaves a stamp named by a hash of its own inputs and of the stage
+# before it, so a stage runs again when an input's content changes, whatever the dates. A
+# stage that runs removes the stamps of every stage from its own on.
+STAMPS = $(FLOW_WORK)/stamps
+STAGES = synth floorplan place cts route final views
+inputs_hash = $(shell (echo '$(1)'; cat $(2) /dev/null) | sha1sum | cut -c1-12)
+clear_stamps = rm -f $(foreach stage,$(wordlist $(1),7,$(STAGES)),$(STAMPS)/$(stage)-*)
+
+SYNTH_KEY := $(call inputs_hash,$(SYNTH_DONT_USE),flow/config.mk $(sort $(wildcard rtl/*.sv)) \
+    $(wildcard constraints/*.sdc))
+FLOORPLAN_KEY := $(call inputs_hash,$(SYNTH_KEY) $(DONT_USE),flow/floorplan.tcl flow/pdn.tcl \
+    flow/reserve_m7.tcl flow/scan_swap.tcl)
+PLACE_KEY := $(call inputs_hash,$(FLOORPLAN_KEY),$(wildcard flow/bit_slices.tcl) \
+    flow/scan_stitch.tcl flow/report_place.tcl)
+CTS_KEY := $(call inputs_hash,$(PLACE_KEY),flow/cts_prepare.tcl flow/cts_finish.tcl)
+ROUTE_KEY := $(call inputs_hash,$(CTS_KEY),flow/fill.tcl)
+FINAL_KEY := $(call inputs_hash,$(ROUTE_KEY),flow/layer_rc.tcl)
+VIEWS_KEY := $(call inputs_hash,$(FINAL_KEY),flow/views.tcl)
+
+synth: $(STAMPS)/synth-$(SYNTH_KEY)
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+place: $(STAMPS)/place-$(PLACE_KEY)
+cts: $(STAMPS)/cts-$(CTS_KEY)
+route: $(STAMPS)/route-$(ROUTE_KEY)
+final: $(STAMPS)/final-$(FINAL_KEY)
+views: $(STAMPS)/views-$(VIEWS_KEY)
+
+$(STAMPS)/synth-$(SYNTH_KEY):
+	$(call clear_stamps,1)
+	$(ORFS) clean_synth
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	mkdir -p $(STAMPS) && touch $@
 
-floorplan: synth
+$(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
+	$(call clear_stamps,2)
 	$(ORFS) do-floorplan
+	touch $@
 
-place: floorplan
+$(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+	$(call clear_stamps,3)
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place \
 	    PLACED_ODB=3_place.odb
+	touch $@
 
-cts route final:
-	@echo "$@: not in the flow yet" >&2
-	@exit 1
+# The tree step's own report would show the timing from before the closing hook, so it is
+# left out.
+$(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
+	$(call clear_stamps,4)
+	$(ORFS) SKIP_REPORT_METRICS=1 do-cts
+	touch $@
+
+# Global routing stops on overflow, ahead of detailed routing.
+$(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
+	$(call clear_stamps,5)
+	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	$(call clear_stamps,6)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+# Hand-off views
+VIEWS = $(CURDIR)/build/views
+$(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/final-$(FINAL_KEY)
+	$(call clear_stamps,7)
+	rm -rf $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	    VIEW_CORNER=slow VIEWS_DIR=$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	    VIEW_CORNER=fast VIEWS_DIR=$(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mimo_decoder.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mimo_decoder.v
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)
+	ls -l $(VIEWS)
+	touch $@
+
+# Full sign-off from a clean build. Every check runs, and the target fails if any failed.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_LOGS = $(CURDIR)/build/signoff/logs
+signoff:
+	rm -rf $(FLOW_WORK) $(VIEWS) $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory final views
+	@mkdir -p $(SIGNOFF_LOGS); failed=0; passed=0; \
+	check() { \
+	    name=$$1; shift; echo "signoff: running $$name"; \
+	    if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "signoff: $$name passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "signoff: $$name FAILED, see $(SIGNOFF_LOGS)/$$name.log"; \
+	    fi; \
+	    tail -n 3 $(SIGNOFF_LOGS)/$$name.log; \
+	}; \
+	check signoff signoff run signoff/mimo_decoder.toml --out build/signoff/full; \
+	check reset scripts/check_reset.sh; \
+	check latency scripts/check_latency.sh; \
+	check scan env FLOW_HOME=$(FLOW_HOME) scripts/check_scan.sh $(FINAL_ODB); \
+	for script in bit_slices m7 codebook_transfer cells; do \
+	    check $$script $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_$$script.tcl \
+	        RUN_LOG_NAME_STEM=check_$$script ODB=$(FINAL_ODB); \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Synthesis through global placement, the flow's own checks in both modes, the early
 # sign-off and the floorplan check, all on the globally placed database. The stage reports

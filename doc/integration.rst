@@ -72,8 +72,10 @@ them, supply included, and its LEF leaves them open.
 Power
 -----
 
-The block's supply pins are its M9 straps. The SoC feeds them from its bump array, and the
-block's static drop is analysed with sources at the points listed in
-``signoff/mimo_decoder.toml`` under ``power.sources``. The SoC's feed must be at least as dense
-as those points. For the drop analysis each 256x64 SRAM is taken at 2.5 mW and each 64x256 SRAM
+The block's supply pins are its M9 straps. The SoC feeds them from its bump array. The block's
+static drop is analysed for 16 um pads on a 43.2 um square array, VDD and VSS alternating like a
+checkerboard, with columns at x = 29.36 + 43.2k um and rows at y = 25.92, 69.12 and 112.32 um.
+Each pad feeds its own net's M9 strap at five points along the 16 um under it. The points are
+listed in ``signoff/mimo_decoder.toml`` under ``power.sources``, and the SoC's feed must be at
+least as dense. For the drop analysis each 256x64 SRAM is taken at 2.5 mW and each 64x256 SRAM
 at 4 mW. The 3% drop limit is the block's share of the SoC's budget.

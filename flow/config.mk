@@ -65,5 +65,20 @@ export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_DIR)/scan_swap.tcl)
 export PRE_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/bit_slices.tcl)
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 
+# Clock tree. The SRAM clock pins leave the tree while it is built, and timing repair runs
+# in the closing hook once the port delays have been read against the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_CLK_ROUTING_LAYER = M5
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -16,6 +16,7 @@ place-lanes4         detailed place    4       76,867  -1,206     -29,875       
 place-lanes2-speed   detailed place    2       49,789  -1,343     -48,155                         15,616
 place-lanes2-area    detailed place    2       53,061  +26.3      0
 place-carry-save     detailed place    2       49,671  -24.9
+route-1              GDS, sign-off     2       57,761  +29.6      0         -2.6   0         3    7,577 (cells), 56.5%
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -24,3 +25,4 @@ Records:
 * :doc:`scan_enable`: the unbuffered scan enable (``place-lanes4``, ``place-lanes2-speed``).
 * :doc:`multiply`: the multiply stages and the synthesis script (``place-lanes2-speed``,
   ``place-lanes2-area``, ``place-carry-save``).
+* :doc:`route_1`: the first pass to GDS and the full sign-off run (``route-1``).

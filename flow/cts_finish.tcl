@@ -1,0 +1,104 @@
+# Clock tree completion and timing repair
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Clock each SRAM from the nearest leaf of the tree that the builder made for the clock gates,
+# through a buffer of its own beside the clock pin. Those leaves are named after the clock
+# net and arrive about 190 ps ahead of the flops at the slow corner. The SRAM inputs need
+# 50 ps of hold, which an SRAM clocked with its flops can only get from several buffers an
+# input, and the early clock also gives the read paths setup margin, while the SRAM's 218 ps
+# from clock to output covers its own hold. The buffer keeps the leaf's wire, up to 60 um
+# long, off the clock pin's slew.
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name clock_net
+    set pin [[$block findInst $inst_name] findITerm clk]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    set nearest_distance 0
+    foreach net [$block getNets] {
+        if {![string match "clknet_leaf_*_$clock_net" [$net getName]]} {
+            continue
+        }
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no clock gate leaf of $clock_net for $inst_name"
+    }
+    set name [string map {\\ {} [ {} ] {} . _} $inst_name]
+    set buffer [odb::dbInst_create $block $clock_buffer clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clk buffered from %s, %.1f um away" $inst_name [$nearest getName] \
+        [expr {$nearest_distance / double($dbu)}]]
+}
+detailed_placement
+
+# Time the built tree. The port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+
+# The flow leaves scan_en free in the functional clocks so that the shift paths get hold
+# repair. Its setup belongs to the shift mode at 250 MHz, where sign-off times it, and at the
+# functional period it would only draw buffers onto the enable tree. Time its hold alone.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# Delay the earlier of the two clocks at its root until their mean arrivals at the slow corner
+# differ by less than half a buffer. Paths between them are timed in one core period, with the
+# SoC's own 20 ps of port skew already in their uncertainty.
+set core_mean [mean_clock_arrival core_clk slow]
+set ctrl_mean [mean_clock_arrival ctrl_clk slow]
+set early [expr {$core_mean < $ctrl_mean ? "core_clk" : "ctrl_clk"}]
+set late [expr {$early eq "core_clk" ? "ctrl_clk" : "core_clk"}]
+set gap [expr {abs($core_mean - $ctrl_mean)}]
+set buffer_delay 24.0
+set inserted 0
+puts [format "Mean clock arrival, slow corner: %s %.1f ps earlier than %s" $early $gap $late]
+while {$gap > $buffer_delay / 2} {
+    set count [expr {max(1, int($gap / $buffer_delay))}]
+    if {$inserted + $count > 16} {
+        error "$early still arrives $gap ps before $late"
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        set root_net [[$block findBTerm $early] getNet]
+        lassign [[[lindex [$root_net getITerms] 0] getInst] getLocation] x y
+        insert_buffer -net [$root_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+            -buffer_name ${early}_delay_[incr inserted] -location [list \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    estimate_parasitics -placement
+    set next_gap [expr {[mean_clock_arrival $late slow] - [mean_clock_arrival $early slow]}]
+    set buffer_delay [expr {($gap - $next_gap) / $count}]
+    set gap $next_gap
+    puts [format "Mean clock arrival, slow corner: %s %.1f ps earlier than %s after %d buffers" \
+        $early $gap $late $inserted]
+}
+
+report_clock_latency
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Repair setup and hold at both corners, then legalise
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min

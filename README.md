@@ -8,44 +8,51 @@ The inverse codebook sits in two 64x256 SRAMs that firmware loads over AXI4-Lite
 hardened flat on ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C. With `LANES = 2` one decoder serves two
 receive channels (eight virtual channels), and the SoC carries eight of them.
 
-![Placed block](doc/images/placed.png)
+![Routed block](doc/images/routed.png)
 
-The picture shows the placed block (run `place-lanes2-area`, west on the left). Flip-flops are
-coloured by unit: lanes green, phasor rotator yellow, result store cyan, corner-turn writer
-magenta, reader red, codebook dark green, control purple, frame control blue. Other logic is
-grey. The codebook SRAMs sit against the north edge, the corner-turn banks in two rows in the
-east with the bank data registers in the channels between them.
+The picture shows the routed block of run `route-1` (west on the left, supply nets hidden).
+Flip-flops are coloured by unit: lanes green, phasor rotator yellow, result store cyan,
+corner-turn writer magenta, reader red, codebook dark green, control purple, frame control blue.
+Other logic is grey. The codebook SRAMs sit against the north edge, the corner-turn banks in two
+rows in the east, with the bank data registers in the channels between facing banks.
 
 ## Targets
 
-Figures come from the run named in `runs/runs.rst` and the commit given. "Open" means not yet
-measured on a routed database.
+Every figure below comes from run `route-1` (`runs/route_1.rst`): the RTL of commit 525c7ac
+taken to GDS with the flow as committed in the commit that adds that record, and the full
+`signoff run` on it. The block is not signed off: the last full run gave SIGNOFF FAIL, and every
+miss is a row in `signoff/pending`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Met |
 |---|---|---|---|
-| Setup at SS with OCV | slack >= 0 | +26.3 ps placed, ideal clocks; -24.9 ps on the final multiply RTL | `place-lanes2-area`, `place-carry-save`; 525c7ac |
-| Hold at SS and FF | slack >= 0 | open | |
-| SLVT share | <= 25% of cells | 0% placed | `place-carry-save`; 525c7ac |
-| Static IR drop | <= 3% per rail | open | |
-| Decode latency | <= 28 cycles | 19 cycles | `scripts/check_latency.sh`; 525c7ac |
-| Codebook word to all lanes in one cycle, buffers only | structure | open | |
-| Bit slices within 2 um of their slots after routing | 2 um | open | |
-| M7 reservation | no metal on tracks 0, 3, 6 ... | blocked in the floorplan; open after routing | |
-| Throughput | 16 cycles per bin | 16.0, and 16.0 with the sink at half rate | bench `workload`, `half_rate`; 525c7ac |
-| Placed cells | about 50,000 | 49,671 | `place-carry-save`; 525c7ac |
-| Starting utilization, outline | 52%, 1.6:1 | 52.8%, die 221.184 x 138.24 um | `flow/floorplan.tcl`; 525c7ac |
+| Setup at SS with OCV, func | slack >= 0 | +29.6 ps | yes |
+| Setup, shift | slack >= 0 | +2,164 ps at SS | yes |
+| Hold at SS | slack >= 0 | +17.9 ps (func and shift) | yes |
+| Hold at FF | slack >= 0 | -2.6 ps on one core-to-control endpoint | no |
+| SLVT share | <= 25% of cells | 0.63% (`check_cells.tcl`) | yes |
+| Static IR drop | <= 3% per rail | VSS 5.04%, VDD 3.47% | no |
+| Decode latency | <= 28 cycles | 19 cycles (`check_latency.sh`, RTL assertion) | yes |
+| Codebook word to all lanes in one cycle, buffers only | structure | 1,024 paths, buffers and inverters only | yes |
+| Bit slices within 2 um of their slots after routing | 2 um | 0.000 um over 2,112 flops, held FIRM through repair | yes |
+| M7 reservation | no metal on tracks 0, 3, 6 ... | none on 1,152 reserved tracks (`check_m7.tcl`) | yes |
+| Throughput | 16 cycles per bin | 16.0, and 16.0 with the sink at half rate | yes |
+| Scan shift through every chain | all 8 chains | pass (`check_scan.sh`) | yes |
+| Placed cells | about 50,000 | 57,761 after the clock tree and repair | |
+| Starting utilization, outline | 52%, 1.6:1 | 52.8%, die 221.184 x 138.24 um | yes |
+| DRC, LVS | clean | LVS pass; 3 DRC markers (V7.M7.EN.1) | no |
 
 ## Status
 
 Closed: the specification and interface, the reference model and testbench (ten runs, 100% of
 lines and branches, 28 of 30 and 19 of 20 mutants caught), the RTL of every unit, the
-constraints for both modes, the flow through detailed placement with scan stitched in eight
-chains, the bit-slice placement, the four-state reset simulation and the latency measurement.
+constraints for both modes, the flow to GDS with scan, bit slices, the clock tree and routing,
+and the project's own checks, all of which pass on `route-1`.
 
-Open: the clock tree, routing, GDS and the full sign-off run, hold at both corners, the static
-IR drop, the hand-off views, and the layout checks that need a routed database (bit-slice
-distance, M7 reservation, codebook transfer structure). Nothing is signed off. The RTL is not
-frozen yet.
+Open, each in `signoff/pending`: hold at FF (-2.6 ps), slew on 11 to 25 pins and four unbuffered
+scan ports, the static IR drop, three DRC markers at the ends of the M7 power straps, the
+command's RTL reader (a `tool:` row: it cannot read the register arrays, and equivalence and
+gate-level simulation stand in), and `runs/signoff.csv`. The RTL is not frozen yet, and the
+outline is derived but not yet declared frozen.
 
 ## Using the repository
 
@@ -58,7 +65,8 @@ with the ASAP7 platform of the flow.
 | `make ci` | the test command: `signoff run signoff/mimo_decoder.toml --only lock,design,bench,coverage,mutants`, the reset and latency checks, and `make ci-flow` |
 | `make ci-flow` | synthesis through global placement, the flow's constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | the flow through detailed placement, with a timing report |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run` and the project's own checks |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC |
 
 `.ci/run` installs what is missing and calls `make ci`.
 
