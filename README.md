@@ -19,8 +19,8 @@ rows in the east, with the bank data registers in the channels between facing ba
 ## Targets
 
 Every figure below comes from run `route-1` (`runs/route_1.rst`): the RTL of commit 525c7ac
-taken to GDS with the flow as committed in the commit that adds that record, and the full
-`signoff run` on it. The block is not signed off: the last full run gave SIGNOFF FAIL, and every
+taken to GDS with the flow files of commit a47eab9 (the record lists the
+exceptions), and the full `signoff run` on it. The block is not signed off: the last full run gave SIGNOFF FAIL, and every
 miss is a row in `signoff/pending`.
 
 | Target | Limit | Measured | Met |
