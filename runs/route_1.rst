@@ -4,8 +4,8 @@ First pass to GDS (route-1)
 The first pass took the carry-save RTL (commit 525c7ac) from synthesis to GDS with the flow files
 committed in a47eab9. Two of them changed while the run went on: ``flow/config.mk`` and
 ``flow/cts_finish.tcl`` were last edited during its clock-tree step, and the comments of
-``flow/bit_slices.tcl`` were reworded after it. The flow contained scan swapped and stitched into eight chains, the bit slices placed and held on their slots,
-the clock tree from ``flow/cts_prepare.tcl`` and ``flow/cts_finish.tcl``, and routing to M7 with
+``flow/bit_slices.tcl`` were reworded after it. The flow swapped and stitched scan into eight
+chains, placed the bit slices and held them on their slots, built the clock tree from ``flow/cts_prepare.tcl`` and ``flow/cts_finish.tcl``, and routed to M7 with
 the reserved tracks blocked. Detailed routing converged to no violation in its sixth iteration::
 
     [INFO DRT-0199]   Number of violations = 11234.
