@@ -51,8 +51,17 @@ and the project's own checks, all of which pass on `route-1`.
 Open, each in `signoff/pending`: hold at FF (-2.6 ps), slew on 11 to 25 pins and four unbuffered
 scan ports, the static IR drop, three DRC markers at the ends of the M7 power straps, the
 command's RTL reader (a `tool:` row: it cannot read the register arrays, and equivalence and
-gate-level simulation stand in), and `runs/signoff.csv`. The RTL is not frozen yet, and the
-outline is derived but not yet declared frozen.
+gate-level simulation stand in), and `runs/signoff.csv`.
+
+RTL freeze: the RTL is frozen at commit 525c7ac. Later RTL changes need a reason from a report,
+a review or a failing test. The frozen outline comes from 6,611 um2 of synthesized standard
+cells and 8,730 um2 of SRAMs at 52% utilization and 1.6:1: die 221.184 x 138.24 um (30,576 um2),
+core 216.864 x 133.92 um (29,042 um2) inside a 2.16 um margin, derived in `flow/floorplan.tcl`
+from a synthesis of the carry-save lane just before its last edits. `route-1` starts at 52.8%.
+
+The constraints set no clock-slew limit of their own (`set_max_transition -clock_path`), so
+the project measures none. signoff's clock check holds the clock pins to 60 ps at typical and
+reads 23 ps.
 
 ## Using the repository
 
