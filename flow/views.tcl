@@ -45,50 +45,49 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 puts "Wrote $views/${design}_$corner.lib"
 
-if {$corner ne "slow"} {
-    return
-}
-
-# Write the abstract with the M7 reservation open. The routing obstructions that kept the
-# router off the reserved tracks would otherwise stand in the LEF as blockages.
-set block [ord::get_db_block]
-foreach obstruction [$block getObstructions] {
-    odb::dbObstruction_destroy $obstruction
-}
-write_abstract_lef -bloat_factor 0 $views/$design.lef
-puts "Wrote $views/$design.lef"
-
-# Check that no M7 shape of the abstract comes nearer a reserved track than the layer's spacing
-set m7 [[$block getTech] findLayer M7]
-set dbu [$block getDefUnits]
-set tracks [[$block findTrackGrid $m7] getGridX]
-set origin [lindex $tracks 0]
-set pitch [expr {3 * ([lindex $tracks 1] - $origin)}]
-set keep_out [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
-set lef [open $views/$design.lef]
-set layer ""
-set shapes 0
-set covered 0
-foreach line [split [read $lef] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        continue
+# Write the abstract once, with the slow corner.
+if {$corner eq "slow"} {
+    # Write the abstract with the M7 reservation open. The routing obstructions that kept the
+    # router off the reserved tracks would otherwise stand in the LEF as blockages.
+    set block [ord::get_db_block]
+    foreach obstruction [$block getObstructions] {
+        odb::dbObstruction_destroy $obstruction
     }
-    if {$layer eq "M7" && [regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line \
-            -> x1 y1 x2 y2]} {
-        incr shapes
-        set low [expr {round(min($x1, $x2) * $dbu) - $keep_out}]
-        set high [expr {round(max($x1, $x2) * $dbu) + $keep_out}]
-        set track [expr {int(floor(double($low - $origin) / $pitch)) + 1}]
-        if {$origin + $track * $pitch < $high} {
-            incr covered
+    write_abstract_lef -bloat_factor 0 $views/$design.lef
+    puts "Wrote $views/$design.lef"
+
+    # Check that no M7 shape of the abstract comes nearer a reserved track than the layer's spacing
+    set m7 [[$block getTech] findLayer M7]
+    set dbu [$block getDefUnits]
+    set tracks [[$block findTrackGrid $m7] getGridX]
+    set origin [lindex $tracks 0]
+    set pitch [expr {3 * ([lindex $tracks 1] - $origin)}]
+    set keep_out [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+    set lef [open $views/$design.lef]
+    set layer ""
+    set shapes 0
+    set covered 0
+    foreach line [split [read $lef] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            continue
+        }
+        if {$layer eq "M7" && [regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line \
+                -> x1 y1 x2 y2]} {
+            incr shapes
+            set low [expr {round(min($x1, $x2) * $dbu) - $keep_out}]
+            set high [expr {round(max($x1, $x2) * $dbu) + $keep_out}]
+            set track [expr {int(floor(double($low - $origin) / $pitch)) + 1}]
+            if {$origin + $track * $pitch < $high} {
+                incr covered
+            }
         }
     }
-}
-close $lef
-puts "LEF M7 shapes: $shapes, covering a reserved track: $covered"
-if {$shapes == 0} {
-    error "no M7 shape read from the abstract, which holds the M7 straps"
-}
-if {$covered} {
-    error "the abstract covers reserved M7 tracks"
+    close $lef
+    puts "LEF M7 shapes: $shapes, covering a reserved track: $covered"
+    if {$shapes == 0} {
+        error "no M7 shape read from the abstract, which holds the M7 straps"
+    }
+    if {$covered} {
+        error "the abstract covers reserved M7 tracks"
+    }
 }
