@@ -73,9 +73,11 @@ Power
 -----
 
 The block's supply pins are its M9 straps. The SoC feeds them from its bump array. The block's
-static drop is analysed for 16 um pads on a 43.2 um square array, VDD and VSS alternating like a
-checkerboard, with columns at x = 29.36 + 43.2k um and rows at y = 25.92, 69.12 and 112.32 um.
-Each pad feeds its own net's M9 strap at five points along the 16 um under it. The points are
-listed in ``signoff/mimo_decoder.toml`` under ``power.sources``, and the SoC's feed must be at
-least as dense. For the drop analysis each 256x64 SRAM is taken at 2.5 mW and each 64x256 SRAM
+static drop is analysed for 16 um pads in a staggered array: rows 20 um apart at y = 9 + 20r um,
+with VDD and VSS in alternate rows, and along each row one pad every 43.2 um over the M9 strap
+pairs, which are 21.6 um apart. VDD pads sit over even pairs and VSS pads over odd pairs, so each
+rail has a pad every 43.2 um across and every 40 um up. Each pad feeds its own net's strap at five
+points along the 16 um under it. The points are listed in ``signoff/mimo_decoder.toml`` under
+``power.sources``, and the SoC's feed must be at least as dense. With this feed the drop is 2.13%
+on VSS and 3.10% on VDD, so VDD is still over the limit at the east edge. For the drop analysis each 256x64 SRAM is taken at 2.5 mW and each 64x256 SRAM
 at 4 mW. The 3% drop limit is the block's share of the SoC's budget.

@@ -32,28 +32,49 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
-# Supply feed from the SoC's bump array: 16 um pads on a 43.2 um square array, alternating VDD
-# and VSS like a checkerboard, each centred on a pair of M9 straps (columns at x = 29.36 +
-# 43.2 k um, rows at y = 25.92, 69.12 and 112.32 um). A pad feeds its own net's strap at five
-# points, 4 um apart, along the 16 um under it.
+# Supply feed from the SoC's bump array: 16 um pads in a staggered array, rows 20 um apart and
+# the rails alternating by row, each rail's pads 43.2 um apart along a row. Pads sit over the M9
+# strap pairs (pair c centred at x = 7.76 + 21.6c um), VDD on even pairs in the rows at
+# y = 9, 49, 89 and 129 um, VSS on odd pairs in the rows at y = 29, 69 and 109 um. A pad feeds
+# its own net's strap at five points, 4 um apart, along the 16 um under it, kept on the strap.
 sources.VDD = [
-    ["M9", 30.96, 17.92], ["M9", 30.96, 21.92], ["M9", 30.96, 25.92], ["M9", 30.96, 29.92], ["M9", 30.96, 33.92],
-    ["M9", 30.96, 104.32], ["M9", 30.96, 108.32], ["M9", 30.96, 112.32], ["M9", 30.96, 116.32], ["M9", 30.96, 120.32],
-    ["M9", 74.16, 61.12], ["M9", 74.16, 65.12], ["M9", 74.16, 69.12], ["M9", 74.16, 73.12], ["M9", 74.16, 77.12],
-    ["M9", 117.36, 17.92], ["M9", 117.36, 21.92], ["M9", 117.36, 25.92], ["M9", 117.36, 29.92], ["M9", 117.36, 33.92],
-    ["M9", 117.36, 104.32], ["M9", 117.36, 108.32], ["M9", 117.36, 112.32], ["M9", 117.36, 116.32], ["M9", 117.36, 120.32],
-    ["M9", 160.56, 61.12], ["M9", 160.56, 65.12], ["M9", 160.56, 69.12], ["M9", 160.56, 73.12], ["M9", 160.56, 77.12],
-    ["M9", 203.76, 17.92], ["M9", 203.76, 21.92], ["M9", 203.76, 25.92], ["M9", 203.76, 29.92], ["M9", 203.76, 33.92],
-    ["M9", 203.76, 104.32], ["M9", 203.76, 108.32], ["M9", 203.76, 112.32], ["M9", 203.76, 116.32], ["M9", 203.76, 120.32],
+    ["M9", 9.36, 2.50], ["M9", 9.36, 5.00], ["M9", 9.36, 9.00], ["M9", 9.36, 13.00], ["M9", 9.36, 17.00],
+    ["M9", 52.56, 2.50], ["M9", 52.56, 5.00], ["M9", 52.56, 9.00], ["M9", 52.56, 13.00], ["M9", 52.56, 17.00],
+    ["M9", 95.76, 2.50], ["M9", 95.76, 5.00], ["M9", 95.76, 9.00], ["M9", 95.76, 13.00], ["M9", 95.76, 17.00],
+    ["M9", 138.96, 2.50], ["M9", 138.96, 5.00], ["M9", 138.96, 9.00], ["M9", 138.96, 13.00], ["M9", 138.96, 17.00],
+    ["M9", 182.16, 2.50], ["M9", 182.16, 5.00], ["M9", 182.16, 9.00], ["M9", 182.16, 13.00], ["M9", 182.16, 17.00],
+    ["M9", 9.36, 41.00], ["M9", 9.36, 45.00], ["M9", 9.36, 49.00], ["M9", 9.36, 53.00], ["M9", 9.36, 57.00],
+    ["M9", 52.56, 41.00], ["M9", 52.56, 45.00], ["M9", 52.56, 49.00], ["M9", 52.56, 53.00], ["M9", 52.56, 57.00],
+    ["M9", 95.76, 41.00], ["M9", 95.76, 45.00], ["M9", 95.76, 49.00], ["M9", 95.76, 53.00], ["M9", 95.76, 57.00],
+    ["M9", 138.96, 41.00], ["M9", 138.96, 45.00], ["M9", 138.96, 49.00], ["M9", 138.96, 53.00], ["M9", 138.96, 57.00],
+    ["M9", 182.16, 41.00], ["M9", 182.16, 45.00], ["M9", 182.16, 49.00], ["M9", 182.16, 53.00], ["M9", 182.16, 57.00],
+    ["M9", 9.36, 81.00], ["M9", 9.36, 85.00], ["M9", 9.36, 89.00], ["M9", 9.36, 93.00], ["M9", 9.36, 97.00],
+    ["M9", 52.56, 81.00], ["M9", 52.56, 85.00], ["M9", 52.56, 89.00], ["M9", 52.56, 93.00], ["M9", 52.56, 97.00],
+    ["M9", 95.76, 81.00], ["M9", 95.76, 85.00], ["M9", 95.76, 89.00], ["M9", 95.76, 93.00], ["M9", 95.76, 97.00],
+    ["M9", 138.96, 81.00], ["M9", 138.96, 85.00], ["M9", 138.96, 89.00], ["M9", 138.96, 93.00], ["M9", 138.96, 97.00],
+    ["M9", 182.16, 81.00], ["M9", 182.16, 85.00], ["M9", 182.16, 89.00], ["M9", 182.16, 93.00], ["M9", 182.16, 97.00],
+    ["M9", 9.36, 121.00], ["M9", 9.36, 125.00], ["M9", 9.36, 129.00], ["M9", 9.36, 133.00], ["M9", 9.36, 135.70],
+    ["M9", 52.56, 121.00], ["M9", 52.56, 125.00], ["M9", 52.56, 129.00], ["M9", 52.56, 133.00], ["M9", 52.56, 135.70],
+    ["M9", 95.76, 121.00], ["M9", 95.76, 125.00], ["M9", 95.76, 129.00], ["M9", 95.76, 133.00], ["M9", 95.76, 135.70],
+    ["M9", 138.96, 121.00], ["M9", 138.96, 125.00], ["M9", 138.96, 129.00], ["M9", 138.96, 133.00], ["M9", 138.96, 135.70],
+    ["M9", 182.16, 121.00], ["M9", 182.16, 125.00], ["M9", 182.16, 129.00], ["M9", 182.16, 133.00], ["M9", 182.16, 135.70],
 ]
 sources.VSS = [
-    ["M9", 27.76, 61.12], ["M9", 27.76, 65.12], ["M9", 27.76, 69.12], ["M9", 27.76, 73.12], ["M9", 27.76, 77.12],
-    ["M9", 70.96, 17.92], ["M9", 70.96, 21.92], ["M9", 70.96, 25.92], ["M9", 70.96, 29.92], ["M9", 70.96, 33.92],
-    ["M9", 70.96, 104.32], ["M9", 70.96, 108.32], ["M9", 70.96, 112.32], ["M9", 70.96, 116.32], ["M9", 70.96, 120.32],
-    ["M9", 114.16, 61.12], ["M9", 114.16, 65.12], ["M9", 114.16, 69.12], ["M9", 114.16, 73.12], ["M9", 114.16, 77.12],
-    ["M9", 157.36, 17.92], ["M9", 157.36, 21.92], ["M9", 157.36, 25.92], ["M9", 157.36, 29.92], ["M9", 157.36, 33.92],
-    ["M9", 157.36, 104.32], ["M9", 157.36, 108.32], ["M9", 157.36, 112.32], ["M9", 157.36, 116.32], ["M9", 157.36, 120.32],
-    ["M9", 200.56, 61.12], ["M9", 200.56, 65.12], ["M9", 200.56, 69.12], ["M9", 200.56, 73.12], ["M9", 200.56, 77.12],
+    ["M9", 27.76, 21.00], ["M9", 27.76, 25.00], ["M9", 27.76, 29.00], ["M9", 27.76, 33.00], ["M9", 27.76, 37.00],
+    ["M9", 70.96, 21.00], ["M9", 70.96, 25.00], ["M9", 70.96, 29.00], ["M9", 70.96, 33.00], ["M9", 70.96, 37.00],
+    ["M9", 114.16, 21.00], ["M9", 114.16, 25.00], ["M9", 114.16, 29.00], ["M9", 114.16, 33.00], ["M9", 114.16, 37.00],
+    ["M9", 157.36, 21.00], ["M9", 157.36, 25.00], ["M9", 157.36, 29.00], ["M9", 157.36, 33.00], ["M9", 157.36, 37.00],
+    ["M9", 200.56, 21.00], ["M9", 200.56, 25.00], ["M9", 200.56, 29.00], ["M9", 200.56, 33.00], ["M9", 200.56, 37.00],
+    ["M9", 27.76, 61.00], ["M9", 27.76, 65.00], ["M9", 27.76, 69.00], ["M9", 27.76, 73.00], ["M9", 27.76, 77.00],
+    ["M9", 70.96, 61.00], ["M9", 70.96, 65.00], ["M9", 70.96, 69.00], ["M9", 70.96, 73.00], ["M9", 70.96, 77.00],
+    ["M9", 114.16, 61.00], ["M9", 114.16, 65.00], ["M9", 114.16, 69.00], ["M9", 114.16, 73.00], ["M9", 114.16, 77.00],
+    ["M9", 157.36, 61.00], ["M9", 157.36, 65.00], ["M9", 157.36, 69.00], ["M9", 157.36, 73.00], ["M9", 157.36, 77.00],
+    ["M9", 200.56, 61.00], ["M9", 200.56, 65.00], ["M9", 200.56, 69.00], ["M9", 200.56, 73.00], ["M9", 200.56, 77.00],
+    ["M9", 27.76, 101.00], ["M9", 27.76, 105.00], ["M9", 27.76, 109.00], ["M9", 27.76, 113.00], ["M9", 27.76, 117.00],
+    ["M9", 70.96, 101.00], ["M9", 70.96, 105.00], ["M9", 70.96, 109.00], ["M9", 70.96, 113.00], ["M9", 70.96, 117.00],
+    ["M9", 114.16, 101.00], ["M9", 114.16, 105.00], ["M9", 114.16, 109.00], ["M9", 114.16, 113.00], ["M9", 114.16, 117.00],
+    ["M9", 157.36, 101.00], ["M9", 157.36, 105.00], ["M9", 157.36, 109.00], ["M9", 157.36, 113.00], ["M9", 157.36, 117.00],
+    ["M9", 200.56, 101.00], ["M9", 200.56, 105.00], ["M9", 200.56, 109.00], ["M9", 200.56, 113.00], ["M9", 200.56, 117.00],
 ]
 
 # Every AXI4-Lite access is a whole word, so the byte offset is not read.

@@ -21,7 +21,8 @@ rows in the east, with the bank data registers in the channels between facing ba
 Every figure below comes from run `route-1` (`runs/route_1.rst`): the RTL of commit 525c7ac
 taken to GDS with the flow files of commit a47eab9 (the record lists the
 exceptions), and the full `signoff run` on it. The block is not signed off: the last full run gave SIGNOFF FAIL, and every
-miss is a row in `signoff/pending`.
+miss is a row in `signoff/pending`. The IR figures come from a later `--only power,ir` run on the
+same database with the final feed (`runs/ir_feed.rst`).
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
@@ -30,7 +31,7 @@ miss is a row in `signoff/pending`.
 | Hold at SS | slack >= 0 | +17.9 ps (func and shift) | yes |
 | Hold at FF | slack >= 0 | -2.6 ps on one core-to-control endpoint | no |
 | SLVT share | <= 25% of cells | 0.63% (`check_cells.tcl`) | yes |
-| Static IR drop | <= 3% per rail | VSS 5.04%, VDD 3.47% | no |
+| Static IR drop | <= 3% per rail | VDD 3.10%, VSS 2.13% with the feed of the integration notes (`ir-feed-2` on `route-1`) | no |
 | Decode latency | <= 28 cycles | 19 cycles (`check_latency.sh`, RTL assertion) | yes |
 | Codebook word to all lanes in one cycle, buffers only | structure | 1,024 paths, buffers and inverters only | yes |
 | Bit slices within 2 um of their slots after routing | 2 um | 0.000 um over 2,112 flops, held FIRM through repair | yes |
@@ -49,7 +50,7 @@ constraints for both modes, the flow to GDS with scan, bit slices, the clock tre
 and the project's own checks, all of which pass on `route-1`.
 
 Open, each in `signoff/pending`: hold at FF (-2.6 ps), slew on 11 to 25 pins and four unbuffered
-scan ports, the static IR drop, three DRC markers at the ends of the M7 power straps, the
+scan ports, the static IR drop on VDD (3.10%), three DRC markers at the ends of the M7 power straps, the
 command's RTL reader (a `tool:` row: it cannot read the register arrays, and equivalence and
 gate-level simulation stand in), and `runs/signoff.csv`.
 
