@@ -17,15 +17,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
     DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final views signoff ci-flow check-floorplan
+.PHONY: synth floorplan place cts route final eco views signoff ci-flow check-floorplan
 
 # Stage stamps. Each stage leaves a stamp named by a hash of its own inputs and of the stage
 # before it, so a stage runs again when an input's content changes, whatever the dates. A
 # stage that runs removes the stamps of every stage from its own on.
 STAMPS = $(FLOW_WORK)/stamps
-STAGES = synth floorplan place cts route final views
+STAGES = synth floorplan place cts route final eco views
 inputs_hash = $(shell (echo '$(1)'; cat $(2) /dev/null) | sha1sum | cut -c1-12)
-clear_stamps = rm -f $(foreach stage,$(wordlist $(1),7,$(STAGES)),$(STAMPS)/$(stage)-*)
+clear_stamps = rm -f $(foreach stage,$(wordlist $(1),8,$(STAGES)),$(STAMPS)/$(stage)-*)
 
 SYNTH_KEY := $(call inputs_hash,$(SYNTH_DONT_USE),flow/config.mk $(sort $(wildcard rtl/*.sv)) \
     $(wildcard constraints/*.sdc))
@@ -36,7 +36,8 @@ PLACE_KEY := $(call inputs_hash,$(FLOORPLAN_KEY),$(wildcard flow/bit_slices.tcl)
 CTS_KEY := $(call inputs_hash,$(PLACE_KEY),flow/cts_prepare.tcl flow/cts_finish.tcl)
 ROUTE_KEY := $(call inputs_hash,$(CTS_KEY),flow/fill.tcl)
 FINAL_KEY := $(call inputs_hash,$(ROUTE_KEY),flow/layer_rc.tcl)
-VIEWS_KEY := $(call inputs_hash,$(FINAL_KEY),flow/views.tcl)
+ECO_KEY := $(call inputs_hash,$(FINAL_KEY),flow/eco.tcl flow/eco_grid.tcl)
+VIEWS_KEY := $(call inputs_hash,$(ECO_KEY),flow/views.tcl)
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
@@ -44,6 +45,7 @@ place: $(STAMPS)/place-$(PLACE_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
 final: $(STAMPS)/final-$(FINAL_KEY)
+eco: $(STAMPS)/eco-$(ECO_KEY)
 views: $(STAMPS)/views-$(VIEWS_KEY)
 
 $(STAMPS)/synth-$(SYNTH_KEY):
@@ -84,23 +86,31 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(ORFS) do-gds
 	touch $@
 
+# Post-route ECO on the final database, then the power-grid patch, written as 6_eco.odb and
+# 6_eco.gds
+$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/final-$(FINAL_KEY)
+	$(call clear_stamps,7)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_grid.tcl RUN_LOG_NAME_STEM=6_eco_grid
+	touch $@
+
 # Hand-off views
 VIEWS = $(CURDIR)/build/views
-$(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/final-$(FINAL_KEY)
-	$(call clear_stamps,7)
+$(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco-$(ECO_KEY)
+	$(call clear_stamps,8)
 	rm -rf $(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	    VIEW_CORNER=slow VIEWS_DIR=$(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	    VIEW_CORNER=fast VIEWS_DIR=$(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mimo_decoder.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mimo_decoder.v
+	cp $(FLOW_RESULTS)/6_eco.gds $(VIEWS)/mimo_decoder.gds
+	cp $(FLOW_RESULTS)/6_eco.v $(VIEWS)/mimo_decoder.v
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)
 	ls -l $(VIEWS)
 	touch $@
 
 # Full sign-off from a clean build. Every check runs, and the target fails if any failed.
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_eco.odb
 SIGNOFF_LOGS = $(CURDIR)/build/signoff/logs
 signoff:
 	rm -rf $(FLOW_WORK) $(VIEWS) $(SIGNOFF_LOGS)

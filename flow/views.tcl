@@ -15,7 +15,7 @@ switch $corner {
 foreach lib $libs {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/6_eco.odb
 
 # Extract the routed layout. ASAP7 has one rule set, so both corners share the same RC.
 define_process_corner -ext_model_index 0 X

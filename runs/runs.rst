@@ -17,6 +17,7 @@ place-lanes2-speed   detailed place    2       49,789  -1,343     -48,155       
 place-lanes2-area    detailed place    2       53,061  +26.3      0
 place-carry-save     detailed place    2       49,671  -24.9
 route-1              GDS, sign-off     2       57,761  +29.6      0         -2.6   0         3    7,577 (cells), 56.5%
+route-1-eco          ECO, sign-off     2       57,836  +22.9      0         +4.6   0         0    7,583 (cells), 56.5%
 ir-feed-2            IR on route-1     2                                                          VDD 3.10%, VSS 2.13%
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
@@ -27,4 +28,5 @@ Records:
 * :doc:`multiply`: the multiply stages and the synthesis script (``place-lanes2-speed``,
   ``place-lanes2-area``, ``place-carry-save``).
 * :doc:`route_1`: the first pass to GDS and the full sign-off run (``route-1``).
+* :doc:`eco_1`: the post-route ECO for hold, slew and scan port buffers (``route-1-eco``).
 * :doc:`ir_feed`: the assumed bump array and the static drop (``ir-feed-1`` to ``ir-feed-3``).

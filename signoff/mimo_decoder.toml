@@ -7,8 +7,8 @@ related_clocks = [["core_clk", "ctrl_clk"]]
 
 [files]
 synth = "build/flow/results/asap7/mimo_decoder/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mimo_decoder/base/6_final.odb"
-gds = "build/flow/results/asap7/mimo_decoder/base/6_final.gds"
+odb = "build/flow/results/asap7/mimo_decoder/base/6_eco.odb"
+gds = "build/flow/results/asap7/mimo_decoder/base/6_eco.gds"
 
 [[macro]]
 name = "fakeram_256x64"
