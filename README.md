@@ -61,9 +61,9 @@ Open, each in `signoff/pending`:
   with synthesis and the bench on both netlists pass in its place.
 
 Known weaknesses: the bit-slice flops are held FIRM through timing repair, so repair cannot
-resize them; three mutants survive and are argued harmless, not proved; the hand-off views were
-written from the `route-1` database and have not been rewritten from `route-1-eco`; `make
-signoff` has not been run end to end from a clean checkout, only its stages one by one.
+resize them; three mutants survive and are argued harmless, not proved; the hand-off views
+(`build/views`) were written from `route-1-eco` stage by stage and not loaded into another tool;
+`make signoff` has not been run end to end from a clean checkout, only its stages one by one.
 
 RTL freeze: the RTL is frozen at commit 525c7ac. Later RTL changes need a reason from a report,
 a review or a failing test. The frozen outline comes from 6,611 um2 of synthesized standard
