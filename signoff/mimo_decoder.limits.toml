@@ -110,7 +110,18 @@ load_ff = 5
 figure = "bench_cycles_per_bin"
 max = 16.0
 
+# Sustained throughput with the range-transform engine taking one decoded sample per cycle
+[[goal]]
+figure = "bench_cycles_per_bin_half_rate"
+max = 16.0
+
 # Eight 256x64 and two 64x256 SRAMs
 [[goal]]
 figure = "macro_area_um2"
 min = 8730
+
+# Outline frozen at RTL freeze: 1.6:1 from 52% starting utilization, die 221.184 x 138.24 um
+[[goal]]
+figure = "die_area_um2"
+min = 30576
+max = 30577
