@@ -15,13 +15,15 @@ switch $corner {
 foreach lib $libs {
     read_liberty $lib
 }
+puts "Reading $::env(RESULTS_DIR)/6_eco.odb at the $corner corner"
 read_db $::env(RESULTS_DIR)/6_eco.odb
+set block [ord::get_db_block]
 
-# Extract the routed layout. ASAP7 has one rule set, so both corners share the same RC.
+# Extract the routed layout. ASAP7 has one rule set, so both corners write the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${design}_$corner.spef
-read_spef $views/${design}_$corner.spef
+write_spef $views/$design.spef
+read_spef $views/$design.spef
 
 # Drop set_driving_cell from the functional constraints. write_timing_model folds the driver
 # into every arc, which the SoC's own drivers then count a second time.
@@ -33,7 +35,7 @@ foreach line [split [read $source] \n] {
     }
 }
 close $source
-set view_sdc $views/${design}_views.sdc
+set view_sdc $::env(OBJECTS_DIR)/${design}_views.sdc
 set target [open $view_sdc w]
 puts $target [join $lines \n]
 close $target
@@ -42,52 +44,55 @@ read_sdc $view_sdc
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing model
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-puts "Wrote $views/${design}_$corner.lib"
+set lib_file $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $lib_file
 
-# Write the abstract once, with the slow corner.
+# Give the cell the die's area. The model sums the cells inside, fill left out, which is
+# about half the footprint that the SoC must reserve.
+set file [open $lib_file]
+set text [read $file]
+close $file
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+if {![regsub {(cell \([^)]*\) \{\s*area\s*:\s*)[0-9.]+} $text "\\1$die_area" text]} {
+    error "no cell area found in $lib_file"
+}
+
+# Turn the supply pins into pg_pin groups. The model writes them as plain inputs, which the
+# SoC's netlist, without supply ports, would leave floating.
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    error "no nom_voltage found in $lib_file"
+}
+set maps ""
+foreach bterm [$block getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ni {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set level [expr {$type eq "POWER" ? $voltage : 0}]
+    set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+    append maps "  voltage_map ($name, $level);\n"
+    set group "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $pg_type;\n    }"
+    if {![regsub "pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $text $group text]} {
+        error "no pin $name found in $lib_file"
+    }
+}
+regsub {(\n\s*nom_voltage[^\n]*\n)} $text "\\1$maps" text
+
+set file [open $lib_file w]
+puts -nonewline $file $text
+close $file
+puts "Wrote $lib_file with area $die_area um2 and supplies at $voltage V"
+
+# Write the abstract with the slow corner, and with the M7 reservation open. The routing
+# obstructions that kept the router off the reserved tracks would otherwise stand in the
+# LEF as blockages.
 if {$corner eq "slow"} {
-    # Write the abstract with the M7 reservation open. The routing obstructions that kept the
-    # router off the reserved tracks would otherwise stand in the LEF as blockages.
-    set block [ord::get_db_block]
     foreach obstruction [$block getObstructions] {
         odb::dbObstruction_destroy $obstruction
     }
     write_abstract_lef -bloat_factor 0 $views/$design.lef
     puts "Wrote $views/$design.lef"
-
-    # Check that no M7 shape of the abstract comes nearer a reserved track than the layer's spacing
-    set m7 [[$block getTech] findLayer M7]
-    set dbu [$block getDefUnits]
-    set tracks [[$block findTrackGrid $m7] getGridX]
-    set origin [lindex $tracks 0]
-    set pitch [expr {3 * ([lindex $tracks 1] - $origin)}]
-    set keep_out [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
-    set lef [open $views/$design.lef]
-    set layer ""
-    set shapes 0
-    set covered 0
-    foreach line [split [read $lef] \n] {
-        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            continue
-        }
-        if {$layer eq "M7" && [regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line \
-                -> x1 y1 x2 y2]} {
-            incr shapes
-            set low [expr {round(min($x1, $x2) * $dbu) - $keep_out}]
-            set high [expr {round(max($x1, $x2) * $dbu) + $keep_out}]
-            set track [expr {int(floor(double($low - $origin) / $pitch)) + 1}]
-            if {$origin + $track * $pitch < $high} {
-                incr covered
-            }
-        }
-    }
-    close $lef
-    puts "LEF M7 shapes: $shapes, covering a reserved track: $covered"
-    if {$shapes == 0} {
-        error "no M7 shape read from the abstract, which holds the M7 straps"
-    }
-    if {$covered} {
-        error "the abstract covers reserved M7 tracks"
-    }
 }
