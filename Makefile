@@ -30,14 +30,15 @@ clear_stamps = rm -f $(foreach stage,$(wordlist $(1),8,$(STAGES)),$(STAMPS)/$(st
 SYNTH_KEY := $(call inputs_hash,$(SYNTH_DONT_USE),flow/config.mk $(sort $(wildcard rtl/*.sv)) \
     $(wildcard constraints/*.sdc))
 FLOORPLAN_KEY := $(call inputs_hash,$(SYNTH_KEY) $(DONT_USE),flow/floorplan.tcl flow/pdn.tcl \
-    flow/reserve_m7.tcl flow/scan_swap.tcl)
+    flow/post_pdn.tcl flow/grid_ends.tcl flow/reserve_m7.tcl flow/scan_swap.tcl)
 PLACE_KEY := $(call inputs_hash,$(FLOORPLAN_KEY),$(wildcard flow/bit_slices.tcl) \
     flow/scan_stitch.tcl flow/report_place.tcl)
-CTS_KEY := $(call inputs_hash,$(PLACE_KEY),flow/cts_prepare.tcl flow/cts_finish.tcl)
+CTS_KEY := $(call inputs_hash,$(PLACE_KEY),flow/cts_prepare.tcl flow/cts_finish.tcl \
+    flow/scan_reorder.tcl)
 ROUTE_KEY := $(call inputs_hash,$(CTS_KEY),flow/fill.tcl)
 FINAL_KEY := $(call inputs_hash,$(ROUTE_KEY),flow/layer_rc.tcl)
-ECO_KEY := $(call inputs_hash,$(FINAL_KEY),flow/eco.tcl flow/eco_grid.tcl)
-VIEWS_KEY := $(call inputs_hash,$(ECO_KEY),flow/views.tcl)
+ECO_KEY := $(call inputs_hash,$(FINAL_KEY),flow/eco.tcl)
+VIEWS_KEY := $(call inputs_hash,$(ECO_KEY),flow/views.tcl scripts/check_views.tcl)
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
@@ -86,15 +87,13 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(ORFS) do-gds
 	touch $@
 
-# Post-route ECO on the final database, then the power-grid patch, written as 6_eco.odb and
-# 6_eco.gds
+# Post-route ECO on the final database, written as 6_eco.odb and 6_eco.gds
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/final-$(FINAL_KEY)
 	$(call clear_stamps,7)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_grid.tcl RUN_LOG_NAME_STEM=6_eco_grid
 	touch $@
 
-# Hand-off views
+# Hand-off views, one corner a session, then read back. The slow session writes the LEF.
 VIEWS = $(CURDIR)/build/views
 $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	$(call clear_stamps,8)
@@ -105,7 +104,9 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	    VIEW_CORNER=fast VIEWS_DIR=$(VIEWS)
 	cp $(FLOW_RESULTS)/6_eco.gds $(VIEWS)/mimo_decoder.gds
 	cp $(FLOW_RESULTS)/6_eco.v $(VIEWS)/mimo_decoder.v
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)
+	cp constraints/func.sdc constraints/shift.sdc flow/bit_slices.tcl $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views \
+	    VIEWS_DIR=$(VIEWS)
 	ls -l $(VIEWS)
 	touch $@
 
@@ -125,7 +126,7 @@ signoff:
 	    fi; \
 	    tail -n 3 $(SIGNOFF_LOGS)/$$name.log; \
 	}; \
-	check signoff signoff run signoff/mimo_decoder.toml --out build/signoff/full; \
+	check signoff signoff run signoff/mimo_decoder.toml --record --out build/signoff/full; \
 	check reset scripts/check_reset.sh; \
 	check latency scripts/check_latency.sh; \
 	check scan env FLOW_HOME=$(FLOW_HOME) scripts/check_scan.sh $(FINAL_ODB); \
@@ -158,8 +159,19 @@ check-floorplan:
 # the flow through global placement with its early sign-off and floorplan check
 .PHONY: ci
 ci:
-	signoff run signoff/mimo_decoder.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	scripts/check_reset.sh
-	scripts/check_latency.sh
-	$(MAKE) --no-print-directory ci-flow
-	@echo "ci: 4 passed, 0 failed"
+	@passed=0; failed=0; \
+	step() { \
+	    name=$$1; shift; echo "ci: running $$name"; \
+	    if "$$@"; then \
+	        passed=$$((passed + 1)); echo "ci: $$name passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$name FAILED"; \
+	    fi; \
+	}; \
+	step signoff signoff run signoff/mimo_decoder.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci; \
+	step reset scripts/check_reset.sh; \
+	step latency scripts/check_latency.sh; \
+	step flow $(MAKE) --no-print-directory ci-flow; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -eq 4

@@ -46,7 +46,7 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/reserve_m7.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -70,6 +70,7 @@ export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
+export SCAN_REORDER_TCL = $(FLOW_DIR)/scan_reorder.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -47,6 +47,9 @@ foreach entry $::sram_clock_pins {
 }
 detailed_placement
 
+# Reorder the scan chains by clock leaf
+source $::env(SCAN_REORDER_TCL)
+
 # Time the built tree. The port delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
@@ -94,6 +97,15 @@ report_clock_skew -hold
 
 # Repair setup and hold at both corners, then legalise
 repair_timing_helper
+
+# Repair hold in the shift mode too. Its constraints are read over the flow's and then
+# replaced by them again, so that the rest of the flow times the functional clocks.
+read_sdc $::env(SHIFT_SDC_FILE)
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+read_sdc $::env(TREE_SDC_FILE)
+set_false_path -setup -from [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -46,41 +46,20 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(FASTROUTE_TCL)
-remove_fillers
 global_route -start_incremental
-
-# Buffer the scan ports that meet logic directly. The chains were stitched after the flow
-# buffered the ports.
-set dbu [$block getDefUnits]
-set port_buffer BUFx2_ASAP7_75t_L
-foreach port {scan_in[5] scan_in[6] scan_out[3] scan_out[4]} {
-    set bterm [$block findBTerm $port]
-    set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set name eco_[string map {[ _ ] {}} $port]
-    if {[$bterm getIoType] eq "INPUT"} {
-        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer \
-            -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    } else {
-        insert_buffer -net [[$bterm getNet] getName] -load_pins [get_ports $port] \
-            -buffer_cell $port_buffer -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    }
-    puts "Buffered $port with $name"
-}
 
 # Repair slew with a small margin under Liberty's 320 ps
 repair_design -slew_margin 5
 
 # Repair hold at every corner in the functional mode
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 report_corners "Functional mode after repair"
 
 # Repair hold in the shift mode. Its constraints are read over the functional ones, so the
 # functional case analysis on scan_en is removed first.
 unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SHIFT_SDC_FILE)
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 report_corners "Shift mode after repair"
 
 # List the new and changed cells
@@ -98,46 +77,53 @@ foreach inst $changed {
     puts "  $name $old -> [[$inst getMaster] getName]"
 }
 
-# Legalise the new and changed cells alone. Every other placed cell is locked meanwhile.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Remove the wires of every net on a new or changed cell
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-            lappend nets $net
+# Place and route the changes, if there are any
+if {[llength $changed] == 0} {
+    global_route -end_incremental
+    puts "ECO: no cell to place or route"
+} else {
+    # Legalise the new and changed cells alone. Every other placed cell is locked meanwhile.
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
+    check_placement -verbose
+
+    # Remove the wires of every net on a new or changed cell
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO nets: [llength $nets] to route"
+
+    # Route the changed nets
+    global_route -end_incremental
+    set_thread_count $::env(NUM_CORES)
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+    # Fill and connect the supplies
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
 }
-puts "ECO nets: [llength $nets] to route"
-
-# Route the changed nets
-global_route -end_incremental
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 
 # Write the results
 write_db $results/6_eco.odb

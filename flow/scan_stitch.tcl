@@ -169,3 +169,35 @@ foreach chain {0 1 2 3 4 5 6 7} group $groups {
 }
 close $chain_file
 puts [format "Scan stitch: %.0f um of scan wiring between pin and cell centres" $total_length]
+
+# Buffer every scan port. The flow buffered the ports before the chains existed, so each
+# scan_in and scan_out still meets a flop directly.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach chain {0 1 2 3 4 5 6 7} {
+    foreach direction {in out} {
+        set bterm [$block findBTerm "scan_${direction}\[$chain\]"]
+        set port_net [$bterm getNet]
+        set buffer [odb::dbInst_create $block $port_buffer scan_${direction}_${chain}_buffer]
+        set inner_net [odb::dbNet_create $block scan_${direction}_${chain}_inner]
+        if {$direction eq "in"} {
+            foreach iterm [$port_net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner_net
+            }
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $inner_net
+        } else {
+            $bterm disconnect
+            $bterm connect $inner_net
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $inner_net
+        }
+        set core [$block getCoreArea]
+        lassign [pin_middle $bterm] x y
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "Scan stitch: buffered 16 scan ports"

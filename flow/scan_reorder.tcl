@@ -1,0 +1,124 @@
+# Scan chain reorder by clock leaf
+
+# Reorder each chain once the clock tree is built, so that consecutive flops hang on the same
+# leaf of the tree wherever possible. A shift path is a flop's output straight into its
+# neighbour's scan input, so any skew between the two clock pins goes unopposed into its
+# hold check, and at stitching the leaves are not yet known. Chains keep their flops and
+# their ports. Only the order within a chain changes.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Read the chains as stitched
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt]
+set chains [dict create]
+foreach line [split [read $chain_file] \n] {
+    if {$line eq "" || [string match "#*" $line]} {
+        continue
+    }
+    lassign [split $line " "] chain order name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "scan flop $name of chain $chain is not in the database"
+    }
+    dict lappend chains $chain $inst
+}
+close $chain_file
+
+# Return a cell's centre
+proc cell_middle {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order flops from a start point, staying on one clock leaf until it is used up and then
+# moving to the nearest flop of any leaf
+proc leaf_order {flops x y} {
+    set remaining {}
+    foreach inst $flops {
+        lassign [cell_middle $inst] flop_x flop_y
+        lappend remaining [list $inst [[[$inst findITerm CLK] getNet] getName] $flop_x $flop_y]
+    }
+    set ordered {}
+    set leaf ""
+    while {[llength $remaining]} {
+        set best -1
+        set best_distance Inf
+        set best_same -1
+        set best_same_distance Inf
+        set index 0
+        foreach flop $remaining {
+            lassign $flop - flop_leaf flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            if {$flop_leaf eq $leaf && $distance < $best_same_distance} {
+                set best_same $index
+                set best_same_distance $distance
+            }
+            incr index
+        }
+        if {$best_same >= 0} {
+            set best $best_same
+        }
+        lassign [lindex $remaining $best] inst leaf x y
+        set remaining [lreplace $remaining $best $best]
+        lappend ordered $inst
+    }
+    return $ordered
+}
+
+# Count the shift paths whose two flops sit on different leaves
+proc leaf_changes {flops} {
+    set changes 0
+    set previous ""
+    foreach inst $flops {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} {
+            incr changes
+        }
+        set previous $leaf
+    }
+    return $changes
+}
+
+# Reconnect each chain in its new order and rewrite the chain list
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $chain_file "# chain order instance"
+set changes_before 0
+set changes_after 0
+dict for {chain flops} $chains {
+    set input_buffer [$block findInst scan_in_${chain}_buffer]
+    set output_buffer [$block findInst scan_out_${chain}_buffer]
+    if {$input_buffer eq "NULL" || $output_buffer eq "NULL"} {
+        error "chain $chain has no port buffers"
+    }
+    set scan_in_net [[$input_buffer findITerm Y] getNet]
+    if {[[[lindex $flops 0] findITerm SI] getNet] ne $scan_in_net} {
+        error "chain $chain does not start at its scan_in buffer"
+    }
+
+    lassign [cell_middle $input_buffer] x y
+    set ordered [leaf_order $flops $x $y]
+    incr changes_before [leaf_changes $flops]
+    incr changes_after [leaf_changes $ordered]
+
+    set previous $scan_in_net
+    set order 0
+    foreach inst $ordered {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        puts $chain_file "$chain $order [$inst getName]"
+        incr order
+    }
+    set output_input [$output_buffer findITerm A]
+    $output_input disconnect
+    $output_input connect $previous
+    puts "Scan reorder: chain $chain, $order flops, [leaf_changes $flops] leaf changes before,\
+        [leaf_changes $ordered] after"
+}
+close $chain_file
+puts "Scan reorder: $changes_before leaf changes along the chains before, $changes_after after"
