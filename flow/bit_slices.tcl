@@ -10,7 +10,8 @@ proc um {value} {
 
 # Collect the flops of the sliced registers by name, keyed by their flat bit index. The
 # netlist is flat, so a name reads like g_lane[0].u_lane.accumulator_i[37]$_DFF_P_, and
-# element t of an unpacked array of N elements of W bits holds bits W*(N-1-t) to W*(N-1-t)+W-1.
+# element t of an array of N elements of W bits, element 0 at the top, holds bits W*(N-1-t) to
+# W*(N-1-t)+W-1.
 set registers {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]

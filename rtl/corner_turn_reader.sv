@@ -91,11 +91,14 @@ module corner_turn_reader
     end
   end
 
-  // track reads through the macro
-  logic                         stage_valid [READ_STAGES];
-  logic [BANK_SELECT_WIDTH-1:0] stage_bank [READ_STAGES];
-  logic                         stage_last [READ_STAGES];
-  logic                         stage_user [READ_STAGES];
+  // Track reads through the macro. The register arrays here are packed
+  // with element 0 at the top, as in the flat register names of the netlist.
+  // A one-bit array keeps a [0:0] element, because a plain [0:N-1] vector
+  // would number its flops the other way round.
+  logic [0:READ_STAGES-1][0:0]                   stage_valid;
+  logic [0:READ_STAGES-1][BANK_SELECT_WIDTH-1:0] stage_bank;
+  logic [0:READ_STAGES-1][0:0]                   stage_last;
+  logic [0:READ_STAGES-1][0:0]                   stage_user;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -124,7 +127,7 @@ module corner_turn_reader
   // Capture rd_out in the cycle after the read. Each bank's register is
   // written on its own gated clock.
   /* verilator lint_off MULTIDRIVEN */
-  logic [BANK_WIDTH-1:0] bank_read_data [2*BANKS];
+  logic [0:2*BANKS-1][BANK_WIDTH-1:0] bank_read_data;
   /* verilator lint_on MULTIDRIVEN */
 
   for (genvar bank = 0; bank < 2 * BANKS; bank++) begin : g_read_data
@@ -144,19 +147,19 @@ module corner_turn_reader
 
   // Output buffer entries, each written on its own gated clock
   /* verilator lint_off MULTIDRIVEN */
-  logic [BANK_WIDTH-1:0]      buffer_data [FIFO_DEPTH];
-  logic                       buffer_last [FIFO_DEPTH];
-  logic                       buffer_user [FIFO_DEPTH];
+  logic [0:FIFO_DEPTH-1][BANK_WIDTH-1:0] buffer_data;
+  logic [0:FIFO_DEPTH-1][0:0]            buffer_last;
+  logic [0:FIFO_DEPTH-1][0:0]            buffer_user;
   /* verilator lint_on MULTIDRIVEN */
-  logic [POINTER_WIDTH-1:0]   write_pointer;
-  logic [POINTER_WIDTH-1:0]   read_pointer;
-  logic [POINTER_WIDTH:0]     buffer_count;
-  logic [BANK_WIDTH-1:0]      arriving_data;
-  logic                       output_free;
-  logic                       output_load;
-  logic                       bypass;
-  logic                       buffer_write;
-  logic                       buffer_read;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH:0]   buffer_count;
+  logic [BANK_WIDTH-1:0]    arriving_data;
+  logic                     output_free;
+  logic                     output_load;
+  logic                     bypass;
+  logic                     buffer_write;
+  logic                     buffer_read;
 
   assign arriving_data = bank_read_data[stage_bank[READ_STAGES-1]];
   assign output_free = !m_axis_tvalid || m_axis_tready;

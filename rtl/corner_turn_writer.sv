@@ -81,9 +81,10 @@ module corner_turn_writer
   end
 
   // Hold the even bin's entries. Each channel is written on its own gated
-  // clock.
+  // clock. Channel 0 is at the top of the packed array, as in the flat
+  // register names of the netlist.
   /* verilator lint_off MULTIDRIVEN */
-  logic [ENTRY_WIDTH-1:0] pairing [CHANNELS];
+  logic [0:CHANNELS-1][ENTRY_WIDTH-1:0] pairing;
   /* verilator lint_on MULTIDRIVEN */
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_pairing

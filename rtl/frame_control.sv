@@ -236,8 +236,8 @@ module frame_control
   end
 
   // latch bin phases
-  logic                   phase_clk;
-  logic [PHASE_WIDTH-1:0] bin_phases [SYMBOLS];
+  logic                                phase_clk;
+  logic [0:SYMBOLS-1][PHASE_WIDTH-1:0] bin_phases;
 
   clock_gate u_phase_gate (
     .clk        (clk),

@@ -334,9 +334,11 @@ module mac_lane
   // Share one adder between the four accumulators. Symbol 0 selects no
   // accumulator, so it loads the sum.
   /* verilator lint_off MULTIDRIVEN */
-  // Each accumulator pair is written on its own gated clock.
-  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_i [TRANSMITTERS];
-  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_q [TRANSMITTERS];
+  // Each accumulator pair is written on its own gated clock. The arrays are
+  // packed with accumulator 0 at the top, so that the flops keep the flat bit
+  // names that the bit-slice script indexes.
+  logic [0:TRANSMITTERS-1][ACCUMULATOR_WIDTH-1:0] accumulator_i;
+  logic [0:TRANSMITTERS-1][ACCUMULATOR_WIDTH-1:0] accumulator_q;
   /* verilator lint_on MULTIDRIVEN */
   logic signed [ACCUMULATOR_WIDTH-1:0] addend_i;
   logic signed [ACCUMULATOR_WIDTH-1:0] addend_q;

@@ -38,13 +38,15 @@ module result_store
   // Entry v = LANES * t + r is written only by lane r, so it needs no
   // multiplexer on its input. The frame mark of a buffer travels with entry 0.
   /* verilator lint_off MULTIDRIVEN */
-  // Each entry and each frame mark is written on its own gated clock.
-  logic [2*SAMPLE_WIDTH-1:0] entry_data [2][CHANNELS];
-  logic [1:0]                buffer_first_of_frame;
+  // Each entry and each frame mark is written on its own gated clock. The
+  // registers are packed with element 0 at the top, so that the flops keep
+  // the flat bit names that the bit-slice script indexes.
+  logic [0:1][0:CHANNELS-1][2*SAMPLE_WIDTH-1:0] entry_data;
+  logic [1:0]                                   buffer_first_of_frame;
   /* verilator lint_on MULTIDRIVEN */
-  logic [CHANNELS-1:0]       entry_write [2];
-  logic [CHANNELS-1:0]       entry_read [2];
-  logic [CHANNELS-1:0]       entry_valid [2];
+  logic [CHANNELS-1:0]                          entry_write [2];
+  logic [CHANNELS-1:0]                          entry_read [2];
+  logic [0:1][CHANNELS-1:0]                     entry_valid;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar v = 0; v < CHANNELS; v++) begin : g_entry
@@ -87,12 +89,18 @@ module result_store
   end
 
   // read in channel order
-  logic                     read_buffer;
-  logic [CHANNEL_WIDTH-1:0] read_channel;
-  logic                     read_ready;
-  logic                     output_clk;
+  logic                                    read_buffer;
+  logic [CHANNEL_WIDTH-1:0]                read_channel;
+  logic                                    read_ready;
+  logic                                    output_clk;
+  logic [CHANNELS-1:0]                     valid_row;
+  logic [0:CHANNELS-1][2*SAMPLE_WIDTH-1:0] data_row;
 
-  assign read_ready = entry_valid[read_buffer][read_channel];
+  // Select the buffer before the channel, because Icarus takes only one
+  // variable index into a packed array.
+  assign valid_row = entry_valid[read_buffer];
+  assign data_row = entry_data[read_buffer];
+  assign read_ready = valid_row[read_channel];
 
   always_comb begin
     entry_read[0] = '0;
@@ -123,7 +131,7 @@ module result_store
 
   always_ff @(posedge output_clk) begin
     out_channel <= read_channel;
-    out_data <= entry_data[read_buffer][read_channel];
+    out_data <= data_row[read_channel];
     out_first_of_frame <= buffer_first_of_frame[read_buffer];
   end
 

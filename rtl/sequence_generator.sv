@@ -27,12 +27,12 @@ module sequence_generator
 
   // Step both generators in the cycle of a restart or an advance, then step
   // the phase generator once a cycle until the bin has all its phases.
-  logic                   stepping;
-  logic                   busy;
-  logic [STEP_WIDTH-1:0]  step;
-  logic [31:0]            phase_state;
-  logic [31:0]            index_state;
-  logic [PHASE_WIDTH-1:0] phase_history [SYMBOLS-1];
+  logic                                stepping;
+  logic                                busy;
+  logic [STEP_WIDTH-1:0]               step;
+  logic [31:0]                         phase_state;
+  logic [31:0]                         index_state;
+  logic [0:SYMBOLS-2][PHASE_WIDTH-1:0] phase_history;
 
   assign stepping = restart || advance || busy;
 
