@@ -130,6 +130,10 @@ signoff:
 	check reset scripts/check_reset.sh; \
 	check latency scripts/check_latency.sh; \
 	check scan env FLOW_HOME=$(FLOW_HOME) scripts/check_scan.sh $(FINAL_ODB); \
+	for corner in slow fast; do \
+	    check clock_tree_$$corner $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl \
+	        RUN_LOG_NAME_STEM=clock_tree_$$corner CLOCK_CORNER=$$corner ODB=$(FINAL_ODB); \
+	done; \
 	for script in bit_slices m7 codebook_transfer cells; do \
 	    check $$script $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_$$script.tcl \
 	        RUN_LOG_NAME_STEM=check_$$script ODB=$(FINAL_ODB); \

@@ -3,13 +3,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Clock each SRAM from the nearest leaf of the tree that the builder made for the clock gates,
-# through a buffer of its own beside the clock pin. Those leaves are named after the clock
-# net and arrive about 190 ps ahead of the flops at the slow corner. The SRAM inputs need
-# 50 ps of hold, which an SRAM clocked with its flops can only get from several buffers an
-# input, and the early clock also gives the read paths setup margin, while the SRAM's 218 ps
-# from clock to output covers its own hold. The buffer keeps the leaf's wire, up to 60 um
-# long, off the clock pin's slew.
+# Clock each SRAM from the net one level above the nearest leaf of the clock-gate tree,
+# through a buffer of its own beside the clock pin. The SRAM inputs need 50 ps of hold, so an
+# SRAM clocked with its flops needs about one hold buffer on each input. On the leaf itself
+# the banks came out only 41 ps ahead of the mean flop at SS (26 ps at FF) and still took a
+# hold buffer on most inputs. One level up adds a buffer's delay of margin. The read paths
+# keep their hold from the SRAM's 218 ps from clock to output. The buffer keeps the wire, up
+# to 60 um long, off the clock pin's slew.
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name clock_net
@@ -33,6 +33,8 @@ foreach entry $::sram_clock_pins {
     if {$nearest eq ""} {
         error "no clock gate leaf of $clock_net for $inst_name"
     }
+    set leaf_buffer [[$nearest getFirstOutput] getInst]
+    set nearest [[$leaf_buffer findITerm A] getNet]
     set name [string map {\\ {} [ {} ] {} . _} $inst_name]
     set buffer [odb::dbInst_create $block $clock_buffer clkbuf_$name]
     set net [odb::dbNet_create $block clknet_$name]

@@ -27,8 +27,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 5.376 -offset $m7_offset \
     -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# M8 and M9 carry only power, so their straps take the deck's 2 um maximum width. The M9
+# strap centres stay under the SoC's pads. The M8 offset keeps the top VSS strap's upper edge
+# at 134.56 um, so the M7 strap ends under it do not move.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.8
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 21.6 -offset 4.0
 
 # Vias. The cut pitches on V6 and V8 keep the arrays within the via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}

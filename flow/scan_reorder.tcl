@@ -8,21 +8,71 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Read the chains as stitched
-set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt]
-set chains [dict create]
-foreach line [split [read $chain_file] \n] {
-    if {$line eq "" || [string match "#*" $line]} {
-        continue
+# Trace each chain as stitched, from its scan_in buffer through the scan flops to its
+# scan_out buffer
+proc scan_load {net end {depth 0}} {
+    set loads {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$inst eq $end} {
+            lappend loads end
+        } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend loads $inst
+        } elseif {[string match BUF* $master]} {
+            lappend buffers $inst
+        }
     }
-    lassign [split $line " "] chain order name
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "scan flop $name of chain $chain is not in the database"
+
+    # Look behind the buffers that repair put on a flop's output
+    if {[llength $loads] == 0 && $depth < 16} {
+        foreach buffer $buffers {
+            set inst [scan_load [[$buffer findITerm Y] getNet] $end [expr {$depth + 1}]]
+            if {$inst ne ""} {
+                lappend loads $inst
+            }
+        }
     }
-    dict lappend chains $chain $inst
+    if {[llength $loads] > 1} {
+        error "net [$net getName] leads to [llength $loads] scan inputs"
+    }
+    return [lindex $loads 0]
 }
-close $chain_file
+set chains [dict create]
+foreach chain {0 1 2 3 4 5 6 7} {
+    set input_buffer [$block findInst scan_in_${chain}_buffer]
+    set output_buffer [$block findInst scan_out_${chain}_buffer]
+    if {$input_buffer eq "NULL" || $output_buffer eq "NULL"} {
+        error "chain $chain has no port buffers"
+    }
+    set net [[$input_buffer findITerm Y] getNet]
+    set flops {}
+    while {[set inst [scan_load $net $output_buffer]] ne "end"} {
+        if {$inst eq ""} {
+            error "chain $chain stops at net [$net getName]"
+        }
+        lappend flops $inst
+        if {[llength $flops] > 10000} {
+            error "chain $chain does not reach its scan_out buffer"
+        }
+        set net [[$inst findITerm QN] getNet]
+    }
+    dict set chains $chain $flops
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set chained [llength [concat {*}[dict values $chains]]]
+if {$chained != $scan_flops} {
+    error "the chains hold $chained of $scan_flops scan flops"
+}
 
 # Return a cell's centre
 proc cell_middle {inst} {
@@ -91,13 +141,7 @@ set changes_after 0
 dict for {chain flops} $chains {
     set input_buffer [$block findInst scan_in_${chain}_buffer]
     set output_buffer [$block findInst scan_out_${chain}_buffer]
-    if {$input_buffer eq "NULL" || $output_buffer eq "NULL"} {
-        error "chain $chain has no port buffers"
-    }
     set scan_in_net [[$input_buffer findITerm Y] getNet]
-    if {[[[lindex $flops 0] findITerm SI] getNet] ne $scan_in_net} {
-        error "chain $chain does not start at its scan_in buffer"
-    }
 
     lassign [cell_middle $input_buffer] x y
     set ordered [leaf_order $flops $x $y]
@@ -121,4 +165,27 @@ dict for {chain flops} $chains {
         [leaf_changes $ordered] after"
 }
 close $chain_file
+
+# Remove the buffers that drove only the old scan connections
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
+        }
+    }
+}
+puts "Scan reorder: removed $removed buffers left without a load"
 puts "Scan reorder: $changes_before leaf changes along the chains before, $changes_after after"
