@@ -142,6 +142,7 @@ module mimo_decoder_tb;
   bit source_on = 0;
   int source_gap_percent = 0;
   bit source_pause_at_bin = 0;
+  bit source_hold_last = 0;
   bit source_paused = 0;
   longint tlast_flip_from = -1;
   int tlast_flip_index = -1;
@@ -355,7 +356,7 @@ module mimo_decoder_tb;
       source_index = (source_index + 1) % BIN_SAMPLES;
     end
     if (reset_now || accepted || !s_axis_tvalid) begin
-      source_paused = source_pause_at_bin && source_index == 0;
+      source_paused = source_pause_at_bin && source_index == 0 || source_hold_last && source_index == BIN_SAMPLES - 1;
       if (source_on && !source_paused && $urandom_range(0, 99) >= source_gap_percent) begin
         s_axis_tvalid <= 1'b1;
         s_axis_tdata <= {random_component(), random_component()};
@@ -1216,11 +1217,14 @@ module mimo_decoder_tb;
     read_check(ADDRESS_STATUS);
   endtask
 
-  // Requests that meet: strobes around a bin boundary, and codebook writes and reads at once
+  // Requests that meet: strobes around a bin boundary, codebook writes and reads at once, and commits
+  // around a frame's end
 
   task automatic test_meet();
     int row;
     int errors_before;
+    int commits_before_end;
+    int commits_after_end;
     int acting_edge;
     int expected_result;
     string outcome;
@@ -1275,6 +1279,79 @@ module mimo_decoder_tb;
     $display("codebook writes and reads at once: %0d errors, writes held %0d edges, reads held %0d edges",
              error_count - errors_before, write_hold_edges, read_hold_edges);
     if (write_hold_edges == 0 || read_hold_edges == 0) fail("codebook writes and reads never met");
+
+    // Sweep a row commit over the edges around the last sample of a frame whose restart is pending. The
+    // codebook is free for a few cycles there, until the new frame starts. Whatever the response, the row
+    // must be written exactly when it is OKAY.
+    errors_before = error_count;
+    commits_before_end = 0;
+    commits_after_end = 0;
+    for (int step = 0; step <= 9; step++) begin
+      int sram;
+      int shift;
+      int offset;
+      int answer_cycles;
+      longint previous_last;
+      logic [12:0] address;
+      logic [31:0] word;
+      logic [1:0] response;
+      bit dropped;
+      row = $urandom_range(0, 63);
+      sram = step % 2;
+      shift = $urandom_range(0, 7);
+      address = codebook_address(row, 2 * sram + 1, 3);
+
+      // stage the row, then hold the last sample of a one-tile frame
+      write_check(ADDRESS_CONTROL, 32'(shift << 8));
+      for (int p = 0; p < 7; p++) write_check(codebook_address(row, 2 * sram + p / 4, p % 4), $urandom);
+      configure_frame(1, shift, $urandom | 1, $urandom | 1, 1);
+      strobe();
+      wait_bins(MODEL_TILE_BINS - 1);
+      source_hold_last = 1;
+      while (stream.sample_count != BIN_SAMPLES - 1 || s_axis_tvalid) core_step();
+
+      // leave a restart pending and clear ENABLE
+      strobe();
+      write_check(ADDRESS_CONTROL, 32'(shift << 8));
+
+      // send the commit and release the last sample
+      previous_last = frame_last_cycle;
+      word = $urandom;
+      fork
+        begin
+          core_wait(step);
+          axi_write_now(address, word, 4'hF, response, dropped);
+        end
+        begin
+          core_wait(6 + step % 2);
+          source_hold_last = 0;
+        end
+      join
+      while (frame_last_cycle == previous_last) core_step();
+      offset = int'(last_aw_cycle - frame_last_cycle);
+      answer_cycles = int'(last_b_cycle - last_aw_cycle);
+      $display("commit taken %0d cycles after the frame's last sample: response %0d after %0d cycles", offset,
+               response, answer_cycles);
+      if (dropped) begin
+        fail($sformatf("commit to %h dropped", address));
+      end else if (offset <= 0 && response != RESPONSE_SLVERR) begin
+        fail("a commit taken at or before the frame's last sample was answered OKAY");
+      end
+      if (offset <= 0) commits_before_end = commits_before_end + 1;
+      if (offset > 0 && offset <= 4 - LANES + 1) commits_after_end = commits_after_end + 1;
+      if (response == RESPONSE_OKAY) begin
+        codebook.write(address, word, 4'hF);
+      end else begin
+        codebook.forget_staging();
+      end
+
+      // let the new frame run, then read the row back
+      wait_frame_done();
+      wait_drained();
+      check_row(sram, row);
+    end
+    $display("commits around a frame's end: %0d errors", error_count - errors_before);
+    if (commits_before_end == 0 || commits_after_end == 0) fail("the commits never met the frame's end");
   endtask
 
   // Core reset alone

@@ -1,0 +1,182 @@
+Test plan
+=========
+
+The decoder is verified at its ports against the reference model in ``model/``. The
+self-checking testbench ``tb/mimo_decoder_tb.sv`` drives the sample stream, the frame strobe,
+both resets and the AXI4-Lite port, predicts every output word and register response from the
+model, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. It never looks inside the design,
+so every check below is made at a port. A few properties that no port shows are checked by
+assertions in the RTL. The sign-off command runs the bench on the RTL, on the netlists, for
+coverage and on mutants, and three short simulations of the project's own cover the rest.
+
+Testbench
+---------
+
+Every run resets both domains, checks the ID register and loads all 64 codebook matrices with
+random entries, saturating values and unit phase codes. Throughout the run the bench checks:
+
+* every output word, with its ``m_axis_tlast`` and ``m_axis_tuser``, against the model, and
+  that no word is missing or extra;
+* that an output word and an AXI4-Lite response hold while their ready is low;
+* ``s_axis_tready``, which must be low outside a frame, low in the empty slots and high inside a
+  tile;
+* the AXI4-Lite handshakes: when a request is taken, that a codebook request waits behind the
+  other channel's codebook transfer, and the response and data of every access;
+* the ports held during each reset.
+
+A watchdog ends a run that stops making progress. The runs are listed in ``design.json``.
+
+==================================  ==========================================  ==========================================
+Run                                 Stimulus                                    Checked in particular
+==================================  ==========================================  ==========================================
+``test=workload``                   Four tiles at full rate, sink always ready  16 cycles per bin, ready within 18
+                                                                                cycles of the strobe, power window
+``test=half_rate``                  Four tiles, sink ready every second cycle   16 cycles per bin
+``test=stalls +seed=2``             Random gaps on both streams, stalled        Output and responses under stalls
+                                    AXI4-Lite responses
+``test=backpressure +seed=3``       Sink stopped for 2,500 to 4,000 cycles      Input held at a tile boundary, no loss
+``test=frames +seed=4``             Back-to-back frames, early strobes in a     Restart rules, ``RESTART``,
+                                    bin and at a bin boundary, empty frame,     ``RESTART_COUNT``, ``FRAME_COUNT``
+                                    strobe with ``ENABLE`` clear
+``test=codebook +seed=5``           Whole codebook read back, byte strobes,     Staging register, refusals, registers,
+                                    writes during a frame, every register,      sticky bits, clear against event in
+                                    unmapped addresses, clears of sticky bits   each cycle
+``test=meet +seed=9``               Strobe in each edge after a bin's last      Restart at once or after the bin, one
+                                    sample, codebook writes and reads at once,  codebook transfer at a time, row
+                                    row commits around a frame's end            written exactly when OKAY
+``test=core_reset +seed=6``         Core reset in mid-bin, during codebook      Pipelines emptied, SLVERR on refused
+                                    transfers, and the first cycle after it     commits, access right after the reset
+``test=ctrl_reset +seed=7``         Control reset in each cycle of a commit,    Row written whole or not at all, frame
+                                    first access after it                       finishes with its settings
+``test=min_reset +seed=8``          Resets at their minimum length, alone and   Block decodes correctly after each
+                                    together, from a random start, in each of
+                                    20 cycles of a codebook transfer
+==================================  ==========================================  ==========================================
+
+The row commits of ``test=meet`` hold the last sample of a one-tile frame, leave a restart
+pending, clear ``ENABLE``, and then place the commit's handshake from 3 cycles before to 6
+cycles after that sample. Between the last sample and the restart there are three cycles in
+which no frame is in progress, so the control side accepts the commit and the core then
+refuses it because the new frame has started. In run ``mutants/c1`` the handshakes at 1, 2
+and 3 cycles were answered with SLVERR after 8 cycles, which is the core's refusal, and all the
+others with SLVERR after 2. No row was written.
+
+RTL assertions
+--------------
+
+These assertions fire in every bench run on the RTL and in the Icarus simulations. Synthesis
+ignores them, so they are not in the netlists, nor in the mutant runs, which simulate the
+netlist that Yosys reads from the RTL.
+
+=======================  =====================================================================
+Unit                     Property
+=======================  =====================================================================
+``mimo_decoder``         Every bin's last result leaves the store within 28 cycles of its last
+                         sample
+``corner_turn_writer``   No bank is written and read in the same cycle
+``result_store``         A lane gives no result while its last transmitter's entry in the other
+                         buffer is still unread
+``codebook``             The refusal sampled when a commit is taken holds until the control
+                         side has seen the acknowledge, and no codebook access begins while a
+                         request or its read is still in progress
+=======================  =====================================================================
+
+Each of the last two was seen to fire on an altered copy of its unit (a result store that reads
+one entry in four cycles, a refusal that is never recorded, and a read that never retires). The
+row check of ``test=meet`` failed on a copy whose core writes a refused row.
+
+Project simulations
+-------------------
+
+=============================  =================================================================
+Script                         What it does
+=============================  =================================================================
+``scripts/check_reset.sh``     Four-state Icarus run from an unknown state. Both resets are held
+                               for 8 core cycles, and no control output may be unknown in the 64
+                               cycles after release.
+``scripts/check_latency.sh``   Two tiles at full rate in Icarus, measuring the decode latency
+                               against the bound of 28 cycles.
+``scripts/check_scan.sh``      Shift through every scan chain of the final database's netlist
+                               with the kit's cell models.
+=============================  =================================================================
+
+``make ci`` runs the first two, and ``make signoff`` runs all three.
+
+Sign-off checks
+---------------
+
+The sign-off command runs the bench in several ways:
+
+* ``bench`` runs every bench run on the RTL.
+* ``gatesim`` runs them on the synthesized and the final netlist, from three random starts and
+  from all ones.
+* ``coverage`` requires 90% of the RTL's lines and branches over all runs.
+* ``mutants`` draws 30 mutants over all modules and 20 in control logic, and requires 26 and 14 of
+  them to be caught.
+* ``equiv`` proves the final netlist equal to the synthesized one, and ``rtl`` compares the final
+  netlist with the RTL.
+
+``make ci`` runs lock, design, bench, coverage and mutants. ``make signoff`` runs every check.
+
+Results
+-------
+
+=================================  ==========================  ===================================
+Check                              Run (out folder)            Result
+=================================  ==========================  ===================================
+lock, design, bench, rtl           ``mutants/c1``              pass, bench 10 of 10 runs, 4.5 s of
+                                                               wall time in all
+Coverage, lines                    ``mutants/m1``              656 of 656 (100%)
+Coverage, branches                 ``mutants/m1``              183 of 183 (100%)
+Mutants, all modules               ``mutants/m1``              29 of 30 caught, 1 set aside
+Mutants, control logic             ``mutants/m1``              19 of 20 caught
+``scripts/check_reset.sh``         ``mutants/icarus``          pass, same build and run as the
+                                                               script's
+``scripts/check_latency.sh``       ``mutants/icarus``          pass, worst latency 19 cycles
+=================================  ==========================  ===================================
+
+``gatesim``, ``equiv`` and ``scripts/check_scan.sh`` were not run with these RTL assertions and
+this bench.
+
+Surviving mutants
+-----------------
+
+Two mutants of the current draw survive, and one earlier survivor is now set aside by the
+command. None of them changes a port in any sequence that the specification allows, so no
+bench run can catch them. Each has an assertion instead, which checks in every RTL run the
+condition that makes the mutant harmless. Note that the assertion does not catch the mutant
+itself.
+
+**Result store entry clock (survivor 10).** The clock gate of entry 6 of buffer 1 (lane 0,
+transmitter 3) is stuck enabled, so the entry copies lane 0's result register in every cycle.
+That register changes only with lane 0's next result, the first of the next bin. Lane 0's next
+samples follow lane 1's last sample of the current bin, and the empty slots advance every cycle,
+so that result comes at least 15 cycles after lane 1's first result. The writer reads entry 6
+about 6 cycles after lane 1's first result, so the entry is always read before it is
+overwritten. The ``result_store`` assertion checks this
+ordering for the last transmitter of every lane.
+
+**Codebook take (survivor 109).** The mutant takes a codebook request in every cycle without a
+decoder read or a returning read, including repeated takes of a request that was already taken
+and cycles with no request. A repeated take of a read reads the same row and loads the same
+word. A repeated take of a commit writes the same staging register again, and records the
+refusal again from ``frame_active``. That would change the response only if ``frame_active``
+rose or fell between the first take and the end of the request. After the control side checks
+``frame_active``, the core takes the commit 3 cycles later. The only time the flag falls and
+rises again within that span is the three cycles between a frame's last sample and a pending
+restart, and a commit accepted there is already refused at its first take (see the sweep in
+``test=meet``). A row commit is also never followed by a new codebook access before the read
+path is empty. The ``codebook`` assertions check both conditions. The margin is one cycle. A
+longer gap before a restart, or a shorter path from the control side to the core, would make
+the mutant visible to the sweep.
+
+**Corner-turn pairing clock (survivor 5 of the frozen RTL).** The pairing register of channel 3
+is loaded whenever the channel number at the writer's input is 3, valid or not, and also on odd
+bins. An odd bin's word is written to the bank in the cycle it arrives, from the pairing value
+that was there before, and the next even bin loads the register again before it is used. The
+command now sets this mutant aside (mutant 4 of the current draw), because it changes only the
+SRAM's data pins while no write is made.
+
+A formal proof of these arguments was not attempted. Each needs the whole of the frame control,
+the lanes and both sides of the codebook handshake, which is beyond what the prover can model
+for this unit in isolation.
