@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, and a second time later
 from the requirements and the plan alone. Each row below is a case that failed on the plan as it
 then stood, the fix now in the specification, and the test or run that covers it. Bench runs are
-named by their +test= argument in design.json.
+named by their +test= argument in design.json. The SRAM models have a typical view only, so the
+sign-off timing of a row takes the SRAM arcs at SS and FF through a 10% derate, and its slack on a
+path into or out of an SRAM is an estimate.
 
 =====  ========================================  ========  ========================================  ========================================
 Row    Failing case                              Severity  Fix                                       Covered by
