@@ -341,3 +341,98 @@ Full scan uses eight chains, one of them for ``ctrl_clk`` registers, and no chai
 Flip-flops are stitched after placement, by location. ``scan_in`` and ``scan_out`` stand in the
 RTL with the outputs tied low until stitching. Clock gates are explicit ``clock_gate`` instances
 whose test enable is ``scan_en``.
+
+Power grid
+----------
+
+The grid is a mesh from the cell rows up to the block's supply pins on M9. Every layer carries
+VDD and VSS straps in pairs, and the SoC's bumps feed the M9 straps (see :doc:`integration`).
+M7 and below are shared with signal routing, so their straps are kept narrow. M8 and M9 carry
+nothing but power and are drawn at the deck's maximum width of 2 um.
+
+=====  ==========  ========  ==========  ========  =========================================
+Layer  Direction   Width um  Spacing um  Pitch um  Placement
+=====  ==========  ========  ==========  ========  =========================================
+M1     horizontal  0.018                 0.54      follow-pins on the cell rows
+M2     horizontal  0.018                 0.54      follow-pins over M1
+M5     vertical    0.12      0.072       5.4       first VSS centre 0.3 um into the core
+M5     vertical    0.12      0.072       2.7       over each SRAM, joined to its M4 rails
+M6     horizontal  0.288     0.096       5.4       first VSS centre 0.513 um into the core
+M7     vertical    0.032     0.032       5.376     on unreserved tracks 3k+1 and 3k+2
+M8     horizontal  2.0       1.24        6.48      VSS centres at y = 3.96 + 6.48n um
+M9     vertical    2.0       1.2         21.6      pair c centred at x = 7.76 + 21.6c um
+=====  ==========  ========  ==========  ========  =========================================
+
+The via arrays above M6 use a cut pitch of 0.078 um on V6 and V7 and 0.114 um on V8, because
+pdngen's default arrays break the deck's via spacing. Each M7 strap meets each M8 strap of its
+net through one column of 26 V7 cuts, and each M8 and M9 crossing holds 17 by 18 V8 cuts. The M8
+offset keeps the top VSS strap's upper edge at 134.56 um, where it was with the earlier 16.2 um
+pitch, so the M7 strap ends that the grid patch extends stay where they were.
+
+Load and budget
+~~~~~~~~~~~~~~~
+
+The static drop limit is 3% of the analysis supply of 0.7 V, or 21.0 mV, on each rail. The grid
+is sized for 2.7% (18.9 mV), so that 0.3% remains for differences between this layout and the
+next one. The sign-off analysis loads the grid with 74.9 mW from the sustained workload, or
+107 mA a rail. Of that, 58.9 mW is SRAM power, because the analysis adds the 2.5 mW per 256x64
+SRAM and 4 mW per 64x256 SRAM that are given for IR analysis on top of each SRAM's own Liberty
+power. Those figures alone give 28 mW, so the drops below carry about 31 mW more SRAM load than
+intended, and they are estimates because the SRAM models are typical-only. VDD has 20 pads and VSS 15, so an average pad carries
+5.4 mA on VDD and 7.1 mA on VSS.
+
+Resistance by layer
+~~~~~~~~~~~~~~~~~~~
+
+The analysis takes the kit's sheet resistance for every layer, which is 0.401 ohm a square on
+M7, M8 and M9. Note that this is about 50 times the extraction rules' value for M8 and M9, so
+those layers dominate where the current has to travel sideways.
+
+=====  =========================  ============  ============
+Layer  Sheet or cut resistance    Strap width   ohm per um
+=====  =========================  ============  ============
+M2     0.832 ohm/sq               0.018 um      46.2
+M5     0.463 ohm/sq               0.12 um       3.86
+M6     0.380 ohm/sq               0.288 um      1.32
+M7     0.401 ohm/sq               0.032 um      12.5
+M8     0.401 ohm/sq               2.0 um        0.20
+M9     0.401 ohm/sq               2.0 um        0.20
+V6     8.2 ohm a cut              4 cuts        2.05 a via
+V7     8.2 ohm a cut              26 cuts       0.32 a via
+V8     6.3 ohm a cut              306 cuts      0.021 a via
+=====  =========================  ============  ============
+
+Sizing
+~~~~~~
+
+You can split the drop at any terminal by layer with ``scripts/ir_layers.py``, which follows the
+branch that carries the most current from the terminal up to its feed. With the earlier grid
+(M8 and M9 at 1.6 um, M8 at a 16.2 um pitch) the worst VDD terminal was the 256x64 SRAM of bank
+3 on the east edge, at 21.7 mV (3.10%). Its nearest VDD pad column is at x = 182.16 um, 20 um
+west of the SRAM, and the current crosses that gap on M8, the only horizontal power layer above
+M6. The hottest M8 segment on that path carried 4.65 mA at 0.25 ohm/um, and M8 lost
+10.6 mV, half of the drop.
+
+To reach 18.9 mV the SRAM's drop had to shed 2.8 mV, all of it above M7. The M8 drop falls with
+the metal share of the layer (width over pitch), which had to rise by at least 1.4 times from
+0.099. The chosen 2 um at 6.48 um gives 0.31, so M8 should lose about 3.4 mV instead of 10.6.
+The spacing of 1.24 um keeps the pairs above the deck's 1 um minimum between wide M8 edges. The
+denser M8 also gives each M7 strap 2.4 times as many V7 arrays, which shortens the current's path
+on M7 and M6. On VSS the worst terminal was the clock buffer of bank 3 at the north edge, 19 um
+above the top VSS pad row, where M9 lost 6.9 mV of 14.9 mV. M9 therefore also goes to 2 um,
+about its strap centres, so that every pad still lies on its own strap.
+
+=====  =========================  ===============  ===============
+Rail   Terminal                   Earlier grid     This grid
+=====  =========================  ===============  ===============
+VDD    bank 3 SRAM                21.7 mV (3.10%)  10.5 mV (1.50%)
+VDD    worst on the die           21.7 mV (3.10%)  10.5 mV (1.50%)
+VSS    worst on the die           14.9 mV (2.13%)  8.8 mV (1.26%)
+=====  =========================  ===============  ===============
+
+On the bank 3 SRAM, M8 now loses 4.0 mV with 1.93 mA in its hottest segment, M7 2.2 mV and M6 2.1
+mV. The worst terminals of both rails are now the bank clock buffers in the top row, where about a
+third of the drop is on the M2 follow-pins. With the rails swapped between strap pairs the drop is
+1.32% on VDD and 1.60% on VSS, so either assignment of the pads leaves more than 1% of margin.
+These figures were taken on the routed layout of ``route-1-eco`` with M8, M9 and their vias rebuilt
+(``runs/ir_grid.rst``).
