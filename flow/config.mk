@@ -71,7 +71,6 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 export SCAN_REORDER_TCL = $(FLOW_DIR)/scan_reorder.tcl
-export BIT_SLICES_TCL = $(FLOW_DIR)/bit_slices.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

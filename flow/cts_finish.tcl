@@ -97,9 +97,6 @@ report_clock_latency
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Release the bit-slice flops, so that repair can resize them
-source $::env(BIT_SLICES_TCL)
-
 # Repair setup and hold at both corners, then legalise
 repair_timing_helper
 

@@ -117,8 +117,7 @@ if {[llength $changed] == 0} {
     # Route the changed nets
     global_route -end_incremental
     set_thread_count $::env(NUM_CORES)
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
-        -drc_report_iter_step 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
     # Fill and connect the supplies
     filler_placement $::env(FILL_CELLS)
