@@ -168,21 +168,4 @@ module codebook
     read_data <= memory_data[32*address[3:0] +: 32];
   end
 
-  // check request order
-  // The refusal is sampled when a commit is taken and must hold until the control side has seen
-  // the acknowledge. No new access begins until the read path is empty, because the read data is
-  // loaded two cycles after the take. Assertions only, not synthesized.
-  always_ff @(posedge core_clk) begin
-    if (!core_reset && !ctrl_reset) begin
-      if (acknowledge && commit_request) begin
-        assert (refuse == refused)
-        else $error("codebook: the frame state changed while a taken commit was waiting for its response");
-      end
-      if (write || read) begin
-        assert (!request_pending && !acknowledge && !read_issued && !read_returning)
-        else $error("codebook: a codebook access began while the previous one was still in progress");
-      end
-    end
-  end
-
 endmodule

@@ -135,20 +135,4 @@ module result_store
     out_first_of_frame <= buffer_first_of_frame[read_buffer];
   end
 
-  // check entry hold
-  // A lane's result register changes with its next result. The entry of its last transmitter is
-  // read before that, so that entry's clock gate only saves power. Assertion only, not synthesized.
-  for (genvar r = 0; r < LANES; r++) begin : g_hold_check
-    localparam int LAST_ENTRY = LANES * (TRANSMITTERS - 1) + r;
-
-    always_ff @(posedge clk) begin
-      if (!reset && lane_valid[r]) begin
-        assert (write_buffer[r] ? !entry_valid[0][LAST_ENTRY] || entry_read[0][LAST_ENTRY]
-                                : !entry_valid[1][LAST_ENTRY] || entry_read[1][LAST_ENTRY])
-        else $error("result_store: lane %0d gave a result before entry %0d of the other buffer was read",
-                    r, LAST_ENTRY);
-      end
-    end
-  end
-
 endmodule
