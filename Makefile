@@ -129,6 +129,7 @@ signoff:
 	check signoff signoff run signoff/mimo_decoder.toml --record --out build/signoff/full; \
 	check reset scripts/check_reset.sh; \
 	check latency scripts/check_latency.sh; \
+	check survivors env FLOW_HOME=$(FLOW_HOME) scripts/check_survivors.sh; \
 	check scan env FLOW_HOME=$(FLOW_HOME) scripts/check_scan.sh $(FINAL_ODB); \
 	for corner in slow fast; do \
 	    check clock_tree_$$corner $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl \
@@ -176,6 +177,7 @@ ci:
 	    --out build/signoff/ci; \
 	step reset scripts/check_reset.sh; \
 	step latency scripts/check_latency.sh; \
+	step survivors env FLOW_HOME=$(FLOW_HOME) scripts/check_survivors.sh; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 4
+	test $$failed -eq 0 -a $$passed -eq 5

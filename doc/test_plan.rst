@@ -6,8 +6,9 @@ self-checking testbench ``tb/mimo_decoder_tb.sv`` drives the sample stream, the 
 both resets and the AXI4-Lite port, predicts every output word and register response from the
 model, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. It never looks inside the design,
 so every check below is made at a port. A few properties that no port shows are checked by
-assertions in the RTL. The sign-off command runs the bench on the RTL, on the netlists, for
-coverage and on mutants, and three short simulations of the project's own cover the rest.
+assertions, two of them in the RTL and two in checkers that are bound into it from outside. The
+sign-off command runs the bench on the RTL, on the netlists, for coverage and on mutants, and
+four short simulations of the project's own cover the rest.
 
 Testbench
 ---------
@@ -74,16 +75,61 @@ Unit                     Property
 ``mimo_decoder``         Every bin's last result leaves the store within 28 cycles of its last
                          sample
 ``corner_turn_writer``   No bank is written and read in the same cycle
-``result_store``         A lane gives no result while its last transmitter's entry in the other
-                         buffer is still unread
-``codebook``             The refusal sampled when a commit is taken holds until the control
-                         side has seen the acknowledge, and no codebook access begins while a
-                         request or its read is still in progress
 =======================  =====================================================================
 
-Each of the last two was seen to fire on an altered copy of its unit (a result store that reads
-one entry in four cycles, a refusal that is never recorded, and a read that never retires). The
-row check of ``test=meet`` failed on a copy whose core writes a refused row.
+Survivor checks
+---------------
+
+The conditions that keep the two surviving mutants harmless (see below) are checked by two
+checker modules in ``tests/survivors/``. Each takes its unit's internal signals as ports, and
+``tests/survivors/survivor_binds.sv`` binds it into every instance of the unit, so the RTL and
+the bench are compiled unchanged. The checks were first written as assertions in the two units,
+but Yosys read them and the flow's synthesis mapped a different netlist. The RTL then no longer
+rebuilt the netlist that was placed and routed, so the checks were moved out of it.
+
+===============================  ==============================================================
+Checker (bound into)             Property
+===============================  ==============================================================
+``result_store_hold_check``      A lane gives no result while its last transmitter's entry in the
+(``result_store``)               other buffer is still unread
+``codebook_order_check``         The refusal sampled when a commit is taken holds until the
+(``codebook``)                   control side has seen the acknowledge, and no codebook access
+                                 begins while a request or its read is still in progress
+===============================  ==============================================================
+
+``scripts/check_survivors.sh`` compiles the RTL files and bench files that ``design.json`` lists,
+with the checkers and the bind file, in Verilator, the simulator of the sign-off's bench. It then
+runs every bench run of ``design.json`` with its plusargs. A run passes only when it ends with
+``BENCH PASS``, reports no error and prints both checkers' counts with no failure and at least
+one checked event of each kind, so a checker that was never bound or never reached fails the
+run. The script exits non-zero on a failed compile, a missing file, a run that does not finish
+within 300 s or any failed run, and ends with ``check_survivors: PASS, 10 runs`` otherwise. You
+can give it an out folder and another RTL folder as arguments, for example to run it on an
+altered copy.
+
+The checkers are not part of the sign-off's bench, which compiles only the bench files of
+``design.json``. They are not in the mutant runs either, which simulate a netlist, and they do
+not catch the two mutants. They check, in every RTL run, the condition that the argument for
+each mutant rests on.
+
+Each check was seen to fail on an altered copy of its unit, run with
+``scripts/check_survivors.sh`` into an out folder under ``build/survivors``:
+
+===================================  ==================================  ==========================
+Copy (out folder)                    First failing line                  Runs failed
+===================================  ==================================  ==========================
+Result store that reads one entry    ``result_store: lane 0 gave a       10 of 10
+in four cycles (``bad_store_run``)   result before entry 6 of the other
+                                     buffer was read``
+Codebook that never records the      ``codebook: the frame state         1 of 10 (``test=meet``)
+refusal (``bad_refusal_run``)        changed while a taken commit was
+                                     waiting for its response``
+Codebook whose read never retires    ``codebook: a codebook access       5 of 10
+(``bad_read_run``)                   began while the previous one was
+                                     still in progress``
+===================================  ==================================  ==========================
+
+The row check of ``test=meet`` failed on a copy whose core writes a refused row.
 
 Project simulations
 -------------------
@@ -98,9 +144,11 @@ Script                         What it does
                                against the bound of 28 cycles.
 ``scripts/check_scan.sh``      Shift through every scan chain of the final database's netlist
                                with the kit's cell models.
+``scripts/check_survivors.sh`` Every bench run on the RTL in Verilator, with the survivor
+                               checks bound in.
 =============================  =================================================================
 
-``make ci`` runs the first two, and ``make signoff`` runs all three.
+``make ci`` runs all but the scan shift, and ``make signoff`` runs all four.
 
 Sign-off checks
 ---------------
@@ -121,31 +169,41 @@ The sign-off command runs the bench in several ways:
 Results
 -------
 
+The runs below were made on the RTL as it stands, without the survivor assertions in it, and the
+present bench. The out folders are under ``build/``.
+
 =================================  ==========================  ===================================
 Check                              Run (out folder)            Result
 =================================  ==========================  ===================================
-lock, design, bench, rtl           ``mutants/c1``              pass, bench 10 of 10 runs, 4.5 s of
-                                                               wall time in all
-Coverage, lines                    ``mutants/m1``              656 of 656 (100%)
-Coverage, branches                 ``mutants/m1``              183 of 183 (100%)
-Mutants, all modules               ``mutants/m1``              29 of 30 caught, 1 set aside
-Mutants, control logic             ``mutants/m1``              19 of 20 caught
-``scripts/check_reset.sh``         ``mutants/icarus``          pass, same build and run as the
-                                                               script's
-``scripts/check_latency.sh``       ``mutants/icarus``          pass, worst latency 19 cycles
+bench                              ``survivors/b0``            pass, 10 of 10 runs, 4.4 s of
+                                                               simulation in all
+Coverage, lines                    ``survivors/m0``            653 of 653 (100%)
+Coverage, branches                 ``survivors/m0``            178 of 178 (100%)
+Mutants, all modules               ``survivors/m0``            29 of 30 caught, 1 set aside,
+                                                               survivor 10
+Mutants, control logic             ``survivors/m0``            19 of 20 caught, survivor 109
+``scripts/check_survivors.sh``     ``survivors/good``          pass, 10 runs, 78 s of wall time
+                                                               with the compile
 =================================  ==========================  ===================================
 
-``gatesim``, ``equiv`` and ``scripts/check_scan.sh`` were not run with these RTL assertions and
-this bench.
+In ``survivors/good`` every run checked at least 1,920 lane results and 128 cycles of a taken
+commit, and ``test=meet`` checked 13,635 results and 138 such cycles.
+
+``scripts/check_reset.sh`` and ``scripts/check_latency.sh`` last passed in ``mutants/icarus``
+(worst latency 19 cycles), on the RTL with the two assertions still in it. ``lock``, ``design``
+and ``rtl`` last passed in ``mutants/c1`` on that RTL. ``gatesim``, ``equiv`` and
+``scripts/check_scan.sh`` were not run with this bench.
 
 Surviving mutants
 -----------------
 
 Two mutants of the current draw survive, and one earlier survivor is now set aside by the
 command. None of them changes a port in any sequence that the specification allows, so no
-bench run can catch them. Each has an assertion instead, which checks in every RTL run the
-condition that makes the mutant harmless. Note that the assertion does not catch the mutant
-itself.
+bench run can catch them. Each of the two has a survivor check instead, which checks in every
+RTL run of ``scripts/check_survivors.sh`` the condition that makes the mutant harmless. Note that
+the check does not catch the mutant itself. The draw simulates each mutant on the synthesized
+netlist, which is never compiled with the checkers, so both mutants still survive, as they did
+again in ``survivors/m0``.
 
 **Result store entry clock (survivor 10).** The clock gate of entry 6 of buffer 1 (lane 0,
 transmitter 3) is stuck enabled, so the entry copies lane 0's result register in every cycle.
@@ -153,8 +211,8 @@ That register changes only with lane 0's next result, the first of the next bin.
 samples follow lane 1's last sample of the current bin, and the empty slots advance every cycle,
 so that result comes at least 15 cycles after lane 1's first result. The writer reads entry 6
 about 6 cycles after lane 1's first result, so the entry is always read before it is
-overwritten. The ``result_store`` assertion checks this
-ordering for the last transmitter of every lane.
+overwritten. ``result_store_hold_check`` checks this ordering for the last transmitter of every
+lane.
 
 **Codebook take (survivor 109).** The mutant takes a codebook request in every cycle without a
 decoder read or a returning read, including repeated takes of a request that was already taken
@@ -166,7 +224,7 @@ rose or fell between the first take and the end of the request. After the contro
 rises again within that span is the three cycles between a frame's last sample and a pending
 restart, and a commit accepted there is already refused at its first take (see the sweep in
 ``test=meet``). A row commit is also never followed by a new codebook access before the read
-path is empty. The ``codebook`` assertions check both conditions. The margin is one cycle. A
+path is empty. ``codebook_order_check`` checks both conditions. The margin is one cycle. A
 longer gap before a restart, or a shorter path from the control side to the core, would make
 the mutant visible to the sweep.
 
