@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
     DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final eco views signoff ci-flow check-floorplan
+.PHONY: synth floorplan place cts route final eco views signoff signoff-checks ci-flow check-floorplan
 
 # Stage stamps. Each stage leaves a stamp named by a hash of its own inputs and of the stage
 # before it, so a stage runs again when an input's content changes, whatever the dates. A
@@ -116,6 +116,10 @@ SIGNOFF_LOGS = $(CURDIR)/build/signoff/logs
 signoff:
 	rm -rf $(FLOW_WORK) $(VIEWS) $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory final views
+	$(MAKE) --no-print-directory signoff-checks
+
+# The sign-off steps alone, on the database that the stages left
+signoff-checks:
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; passed=0; \
 	check() { \
 	    name=$$1; shift; echo "signoff: running $$name"; \

@@ -114,10 +114,37 @@ if {[llength $changed] == 0} {
     }
     puts "ECO nets: [llength $nets] to route"
 
-    # Route the changed nets
+    # Route the changed nets. The router can stop on a pin of an untouched net that has lost
+    # its access points (DRT-1231). Remove that net's wires too and route again.
     global_route -end_incremental
     set_thread_count $::env(NUM_CORES)
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+            -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$attempt == 3 || [llength $pins] == 0} {
+            error "ECO routing failed: $message"
+        }
+        foreach {- pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "ECO routing failed on $pin, which is not in the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    puts "ECO: rerouting [$net getName] of $pin"
+                }
+            }
+        }
+    }
 
     # Fill and connect the supplies
     filler_placement $::env(FILL_CELLS)
