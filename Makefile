@@ -164,6 +164,12 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    ODB=$(CHECK_ODB)
 
+# Layout picture of the final database for the README
+.PHONY: picture
+picture:
+	QT_QPA_PLATFORM=offscreen ODB=$(FINAL_ODB) IMAGE=$(CURDIR)/doc/images/routed.png \
+	    openroad -exit -no_splash scripts/layout_picture.tcl
+
 # Continuous integration: the function checks in signoff, the project's own RTL checks and
 # the flow through global placement with its early sign-off and floorplan check
 .PHONY: ci

@@ -43,14 +43,14 @@ sign-off covers the skew up to that figure. A larger skew is not covered, and th
 view does not show these internal paths to the SoC.
 
 The insertion delay from each clock port to the block's flip-flops was measured on run
-``route-1-eco`` with parasitics extracted from its routed layout. Arrivals are taken midway between
+``route-2-eco`` with parasitics extracted from its routed layout. Arrivals are taken midway between
 the early and the late analysis, so the derates do not count.
 
 ==========  ===========  ==========  ===========  ==========
 Clock       Mean at SS   Max at SS   Mean at FF   Max at FF
 ==========  ===========  ==========  ===========  ==========
-core_clk    311 ps       355 ps      182 ps       206 ps
-ctrl_clk    326 ps       330 ps      191 ps       195 ps
+core_clk    317 ps       374 ps      186 ps       215 ps
+ctrl_clk    350 ps       353 ps      204 ps       207 ps
 ==========  ===========  ==========  ===========  ==========
 
 Balance the SoC's tree so that the registers that face the block's ports are clocked with the
@@ -59,9 +59,8 @@ block's mean arrival, because every port budget below counts from that arrival.
 Both Liberty views also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 ``core_clk`` and ``ctrl_clk``, which a chip-level tree builder can take as the pins' insertion
 delay. Note that these arcs come from the timing model's own analysis, with the constraints'
-derates read, and differ from the table. In the views of ``route-1-eco`` they span 182 to 313 ps
-on ``core_clk`` and 305 to 328 ps on ``ctrl_clk`` at SS, and 114 to 191 ps and 179 to 194 ps at FF
-(rising clock).
+derates read, and differ from the table. They were read on the views of ``route-1-eco`` (182 to
+313 ps on ``core_clk`` and 305 to 328 ps on ``ctrl_clk`` at SS) and not again on ``route-2-eco``.
 
 In scan shift both clocks run at 250 MHz.
 
@@ -167,8 +166,7 @@ Power
 
 The block's supply pins are its M9 straps, in pairs of VSS and VDD. In ``flow/pdn.tcl`` each strap
 is 2 um wide, with the VSS centres at x = 6.16 + 21.6c um and the VDD centres 3.2 um east of them,
-for c = 0 to 9. The pin map of ``route-1-eco`` still shows 1.6 um straps, since that run was built
-before M8 and M9 were widened, but the centres are the same.
+for c = 0 to 9.
 
 The SoC feeds the straps from its bump array. The block's static drop is analysed for 16 um pads
 in a staggered array, with rows 20 um apart at y = 9 + 20r um and the two rails in alternate rows.
@@ -178,8 +176,9 @@ and every 40 um up, 20 pads on VDD and 15 on VSS. Each pad feeds its own net's s
 points along the 16 um under it. The points are listed in ``signoff/mimo_decoder.toml`` under
 ``power.sources``, and the SoC's feed must be at least as dense.
 
-The drop below was measured on the routed layout of ``route-1-eco`` with M8, M9 and their vias
-rebuilt as ``flow/pdn.tcl`` now draws them. Both figures are estimates. The analysis loads each
+The drop below was measured by the sign-off of ``route-2-eco``, and with the rails swapped on the
+layout of ``route-1-eco`` with M8, M9 and their vias rebuilt as ``flow/pdn.tcl`` draws them. The
+figures are estimates. The analysis loads each
 SRAM with its own Liberty power and adds the specification's 2.5 mW for each 256x64 SRAM and 4 mW
 for each 64x256 SRAM on top. It thus puts about 59 mW in the SRAMs, where the specification gives
 28 mW, and the Liberty part comes from a typical-only model.
@@ -187,14 +186,14 @@ for each 64x256 SRAM on top. It thus puts about 59 mW in the SRAMs, where the sp
 ==============  ===============================  ======  ======
 Run             Feed                             VDD     VSS
 ==============  ===============================  ======  ======
-grid-1          as above                         1.50%   1.26%
+route-2-eco     as above                         1.52%   1.28%
 grid-1-mirror   the rails swapped between pairs  1.32%   1.60%
 ==============  ===============================  ======  ======
 
 The limit is 3% on each rail, which is the block's share of the SoC's drop budget. The SoC must
 keep its own drop within the rest.
 
-On the sustained workload of the testbench the block draws 74.9 mW in ``route-1-eco``, 58.9 mW of
+On the sustained workload of the testbench the block draws 74.6 mW in ``route-2-eco``, 58.9 mW of
 it in the SRAMs. This figure is an estimate, because the SRAM models are typical-only.
 
 Scan
@@ -202,7 +201,7 @@ Scan
 
 Full scan uses eight chains. Chains 0 to 6 hold the ``core_clk`` flip-flops, split by x into seven
 strips of equal count, and chain 7 holds every ``ctrl_clk`` flip-flop, so no chain mixes clocks.
-In ``route-1-eco`` the chains hold these flip-flops:
+In ``route-2-eco`` the chains hold these flip-flops, reordered by clock leaf after the tree:
 
 =======  ========  ===========
 Chain    Clock     Flip-flops
@@ -234,8 +233,9 @@ place. It finds the registers by name in the flat netlist, checks their widths, 
 flip-flop FIRM at the free site nearest its slot and writes the slots to ``bit_slices.tsv`` in the
 results folder. It stops with an error if a register has the
 wrong size, an SRAM is missing or no free site lies within 3 um of a slot. Sourced again on a
-database where every slice flip-flop is FIRM, it only sets them PLACED. In ``route-1-eco`` the
-flip-flops stayed FIRM to the end.
+database where every slice flip-flop is FIRM, it only sets them PLACED. The flow does not yet
+source it a second time, so in ``route-2-eco`` the flip-flops stayed FIRM to the end and repair
+could not resize them.
 
 ``scripts/check_bit_slices.tcl`` measures every slice flip-flop's distance from its slot on a
 finished database and fails above 2 um. It also fails if a flip-flop of a sliced register has no
@@ -249,7 +249,7 @@ read. Run it through the flow's Makefile:
        ODB=$PWD/build/flow/results/asap7/mimo_decoder/base/6_eco.odb
 
 The slot file is read from beside the database unless ``SLOTS`` names another. ``make signoff``
-runs the check on the final database. On ``route-1-eco`` it found all 2,112 slice flip-flops on
+runs the check on the final database. On ``route-2-eco`` it found all 2,112 slice flip-flops on
 their slots (worst distance 0.000 um).
 
 Hand-off views
@@ -278,6 +278,6 @@ File                         Contents                            Read back
 ===========================  ==================================  ====================================================
 
 Both Liberty views carry the die's area and VDD and VSS as supply pins. The netlist has no supply
-ports. On the views of ``route-1-eco`` the read-back passed all 32 of its checks. No view has been
+ports. On the views of ``route-2-eco`` the read-back passed all 32 of its checks. No view has been
 loaded into a chip-level run, the GDS has not been read back beyond its presence, and the
 Liberty arcs have not been compared with the block's own timing.

@@ -284,6 +284,84 @@ domain lasts two core cycles, and the core domain acts on its first cycle only.
 Scan shift runs both clocks at 250 MHz. ``scan_en`` switches every flip-flop to shift and every
 clock gate to pass the clock. The SRAMs' chip enables are held low while ``scan_en`` is high.
 
+Clock tree
+~~~~~~~~~~
+
+Both clocks enter on the north edge, ``core_clk`` at x = 79.0 um and ``ctrl_clk`` at x = 80.9 um.
+Each tree is built from BUFx12 cells and routed on M5 and above. Every clock gate (ICGx1) drives
+a subtree of its own, and the builder balances the gates with delay buffers on the level above
+them. The figures below were measured by ``scripts/report_clock_tree.tcl`` on run
+``route-2-eco`` with parasitics extracted from the routed layout. Arrivals are taken midway
+between the early and the late analysis, so the derates do not count as skew.
+
+=========  ============  ===============  ==================  ============  ===========  ==============
+Clock      Tree buffers  Balance buffers  Root delay buffers  SRAM buffers  Clock gates  Levels to flop
+=========  ============  ===============  ==================  ============  ===========  ==============
+core_clk   939           26               0                   10            94           6 to 9
+ctrl_clk   83            3                7                   0             16           13
+=========  ============  ===============  ==================  ============  ===========  ==============
+
+====================================  ===============  ===============
+Figure                                SS               FF
+====================================  ===============  ===============
+``core_clk`` insertion, mean and max  317 ps, 374 ps   186 ps, 215 ps
+``ctrl_clk`` insertion, mean and max  350 ps, 353 ps   204 ps, 207 ps
+Skew among all flip-flops             104 ps           58 ps
+``ctrl_clk`` mean after ``core_clk``  33 ps            19 ps
+Bank SRAMs ahead of the flip-flops    60 ps            34 ps
+Codebook SRAMs ahead of flip-flops    113 ps           65 ps
+====================================  ===============  ===============
+
+The skew lies between whole gated domains, not within them. Each of the ten domains at either
+end spreads by under 3 ps at SS. The corner-turn reader's data gates, six cells below the port,
+are the earliest at about 281 ps, and the writer's pairing gates and the result store's entry
+gates, nine cells below the port, the latest at about 370 ps.
+
+Skew costs hold buffers only where a path has no logic of its own. A scan shift path is a
+flip-flop's output straight into its neighbour's scan input, so the chains are reordered by
+clock leaf once the tree is built (``flow/scan_reorder.tcl``). That cut the leaf changes along
+the chains from 4,785 to 973, and the hold buffers that the tree step adds from 6,124 to 2,432.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins are taken off the tree while it is built. Each is then driven by a BUFx12 of
+its own beside the pin, from the net one level above the nearest leaf of the level that feeds
+the clock gates, so that the SRAMs are clocked ahead of the registers around them. The SRAM
+inputs need 50 ps of hold, and the earlier clock supplies most of it. The read paths keep their
+hold from the SRAM's 218 ps from clock to output. All SRAM slacks are estimates, because the
+SRAM models are typical-only and are timed through a 10% derate.
+
+=====================  ========  =======  ========  =======
+Paths                  Setup SS  Hold SS  Setup FF  Hold FF
+=====================  ========  =======  ========  =======
+Into the bank SRAMs    470 ps    63 ps    617 ps    10 ps
+Out of the bank SRAMs  637 ps    73 ps    639 ps    120 ps
+Into the codebook      402 ps    86 ps    596 ps    20 ps
+Out of the codebook    397 ps    41 ps    496 ps    95 ps
+=====================  ========  =======  ========  =======
+
+Balance of the two clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ctrl_clk`` drives fewer registers, so its tree is shallower. A chain of BUFx4 cells beside the
+port delays its root until the mean arrivals of the two clocks differ by less than half a
+buffer at SS on estimated wires. The estimate overstates the routed clock delay of
+``core_clk`` more than that of ``ctrl_clk``, so after routing ``ctrl_clk`` arrives 33 ps after
+``core_clk`` at SS and 19 ps after it at FF. The paths from ``core_clk`` to ``ctrl_clk`` then
+lose that much hold margin, and the ECO repairs them (5.3 ps short at FF before it in
+``route-2``).
+
+You can print these tables for a routed database with:
+
+.. code-block:: sh
+
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/flow \
+       run RUN_SCRIPT=$PWD/scripts/report_clock_tree.tcl CLOCK_CORNER=slow \
+       ODB=$PWD/build/flow/results/asap7/mimo_decoder/base/6_eco.odb
+
+``make signoff`` runs it at both corners.
+
 Resets
 ------
 

@@ -19,6 +19,15 @@ place-carry-save     detailed place    2       49,671  -24.9
 route-1              GDS, sign-off     2       57,761  +29.6      0         -2.6   0         3    7,577 (cells), 56.5%
 route-1-eco          ECO, sign-off     2       57,836  +22.9      0         +4.6   0         0    7,583 (cells), 56.5%
 ir-feed-2            IR on route-1     2                                                          VDD 3.10%, VSS 2.13%
+synth-rtl-arrays     synthesis         2       48,318                                             14,687
+cts-reorder          clock tree        2                                                             2,992 hold buffers
+cts-sram-leaf        clock tree        2                                                             2,062 hold buffers
+grt-reorder          global route      2       52,412  +11.0      0              0
+grid-1               IR on route-1     2                                                          VDD 1.50%, VSS 1.26%
+grid-1-mirror        IR on route-1     2                                                          VDD 1.32%, VSS 1.60%
+route-2              GDS, stopped      2       50,504  +36.8      0         -5.3   0         0    16,021 (macros), 55%
+route-2-eco          ECO, sign-off     2       52,650  +36.8      0         +1.9   0         0    7,185 (cells), 55.2%
+route-3              global route      2                                           0              same databases as route-2
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -30,3 +39,7 @@ Records:
 * :doc:`route_1`: the first pass to GDS and the full sign-off run (``route-1``).
 * :doc:`eco_1`: the post-route ECO for hold, slew and scan port buffers (``route-1-eco``).
 * :doc:`ir_feed`: the assumed bump array and the static drop (``ir-feed-1`` to ``ir-feed-3``).
+* :doc:`rtl_arrays`: the register arrays recoded for the sign-off's RTL reader (``synth-rtl-arrays``).
+* :doc:`ir_grid`: the drop by layer and the widened M8 and M9 grid (``grid-1``, ``grid-1-mirror``).
+* :doc:`route_2`: the trials to the clock tree, the second pass to GDS, its ECO and sign-off
+  (``cts-reorder``, ``cts-sram-leaf``, ``grt-reorder``, ``route-2``, ``route-2-eco``, ``route-3``).

@@ -8,72 +8,96 @@ The inverse codebook sits in two 64x256 SRAMs that firmware loads over AXI4-Lite
 hardened flat on ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C. With `LANES = 2` one decoder serves two
 receive channels (eight virtual channels), and the SoC carries eight of them.
 
-![Routed block](doc/images/routed.png)
+<img src="doc/images/routed.png" alt="Routed block" width="560">
 
-The picture shows the routed block of run `route-1` (west on the left, supply nets hidden).
+The picture shows the routed block of run `route-2-eco` (west on the left, supply nets hidden).
 Flip-flops are coloured by unit: lanes green, phasor rotator yellow, result store cyan,
 corner-turn writer magenta, reader red, codebook dark green, control purple, frame control blue.
-Other logic is grey. The codebook SRAMs sit against the north edge, the corner-turn banks in two
-rows in the east, with the bank data registers in the channels between facing banks.
+Other logic is grey. The codebook SRAMs sit against the north edge and the corner-turn banks in
+two rows in the east, with the bank data registers in the channels between facing banks.
+
+## Release 1.0
+
+The block is not signed off. Release 1.0 is commit 351e1b3 with this documentation, and its
+hand-off views come from the best routed database, `route-2-eco`. That run gave SIGNOFF FAIL on one
+check: the clock-pin slew at typical is 61.5 ps against 60 ps on one of 7,269 clock pins. It
+now stands in `signoff/pending`, which was written after the run, so the run itself read FAIL.
+`signoff run --release` on the same database fails on the same check (27 passed).
+
+`route-2` is `make signoff` from a clean checkout of commit 6e387de. It stopped in the ECO's
+detailed routing on DRT-1231, a pin without an access point. The ECO was made to reroute such
+nets (351e1b3), and `make eco views signoff-checks` ran the ECO, the views and every sign-off step
+again on the same build, since no earlier stage's inputs had changed (`route-2-eco`). A
+`make signoff` of 351e1b3 from a clean checkout (`route-3`) rebuilt the same databases byte for
+byte through global routing and was stopped there, because two detailed routers do not fit in
+memory together. So no single `make signoff` has yet run from a clean checkout to the end.
+
+Commits after 351e1b3 change only documents, run records, `signoff/pending`, the layout picture,
+its script's usage line and the Makefile's `picture` target. The flow, RTL, constraints and sign-off configuration are
+those of the run.
 
 ## Targets
 
-Every figure below comes from run `route-1-eco` (`runs/eco_1.rst`): the RTL of commit 525c7ac
-taken to GDS in `route-1`, then the scripted ECO stage (`flow/eco.tcl`, `flow/eco_grid.tcl`), and
-the full `signoff run` on the result, whose figures stand in `runs/signoff.csv`. The block is not
-signed off. That run gave SIGNOFF OPEN: 26 checks passed, and the two open rows of
-`signoff/pending` are the VDD drop and a `tool:` row for the command's RTL reader.
+Every figure below comes from `route-2-eco` (`runs/route_2.rst`, `runs/signoff.csv`). Slack,
+drop and power are estimates where they rest on the typical-only SRAM models: the SRAM arcs are
+timed through a 10% derate, and the drop and power carry the specification's SRAM power on top
+of Liberty's (58.9 mW in the SRAMs, where the specification gives 28 mW).
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
-| Setup at SS with OCV, func | slack >= 0 | +22.9 ps | yes |
-| Setup, shift | slack >= 0 | +2.16 ns at SS | yes |
-| Hold at SS | slack >= 0 | +21.5 ps func, +20.8 ps shift | yes |
-| Hold at FF | slack >= 0 | +7.5 ps func, +4.6 ps shift | yes |
-| SLVT share | <= 25% of cells | 0.63% (`check_cells.tcl`) | yes |
-| Static IR drop | <= 3% per rail | VDD 3.10%, VSS 2.13% with the feed of the integration notes | no |
+| Setup at SS with OCV, func | slack >= 0 | +36.8 ps | yes |
+| Setup, shift | slack >= 0 | +2.18 ns at SS | yes |
+| Hold at SS | slack >= 0 | +19.8 ps func, +23.0 ps shift | yes |
+| Hold at FF | slack >= 0 | +5.3 ps func, +1.9 ps shift | yes |
+| Clock-pin slew at TT | <= 60 ps | 61.5 ps on 1 of 7,269 pins | no |
+| Electrical (slew, capacitance, port buffers) | Liberty limits | 0 pins over, 0 ports unbuffered | yes |
+| Static IR drop | <= 3% per rail | VDD 1.52%, VSS 1.28% with the feed of the integration notes | yes |
+| SLVT share | <= 25% of cells | 0.70% of 52,650 cells (`check_cells.tcl`) | yes |
 | Decode latency | <= 28 cycles | 19 cycles (`check_latency.sh`, RTL assertion) | yes |
 | Codebook word to all lanes in one cycle, buffers only | structure | 1,024 paths, buffers and inverters only | yes |
 | Bit slices within 2 um of their slots after routing | 2 um | 0.000 um over 2,112 flops, held FIRM through repair | yes |
-| M7 reservation | no metal on tracks 0, 3, 6 ... | none of 3,008 M7 shapes on a reserved track (`check_m7.tcl`) | yes |
+| M7 reservation | no metal on tracks 0, 3, 6 ... | none (`check_m7.tcl`) | yes |
 | Throughput | 16 cycles per bin | 16.0, and 16.0 with the sink at half rate | yes |
 | Scan shift through every chain | all 8 chains | pass (`check_scan.sh`) | yes |
 | DRC, LVS | clean | clean (the deck samples 65 of 322 windows) | yes |
-| Placed cells | about 50,000 | 57,836 after the clock tree, repair and ECO | |
-| Starting utilization, outline | 52%, 1.6:1 | 52.8%, die 221.184 x 138.24 um | yes |
+| Die area | 30,576 to 30,577 um2 | 30,576.5 um2 (221.184 x 138.24 um) | yes |
+| Placed cells | about 50,000 | 52,650 after the tree, repair and ECO | |
+| Utilization | 52% at the start | 55.2% after routing | |
 
-Other figures of the same run: 74.9 mW on the sustained workload (58.9 mW of it in the SRAMs),
-clock latency 326 ps, skew 91 ps, clock-pin slew 23 ps at typical, port skew 47 ps.
+Other figures of the same run: 74.6 mW on the sustained workload, clock insertion 317 ps mean
+(core_clk) and 350 ps (ctrl_clk) at SS, skew 104 ps, port skew 57 ps, 300,150 um of signal wire.
+Coverage is 100% of lines and branches, and mutants are caught at 29 of 30 and 19 of 20.
 
 ## Status
 
-Closed: the specification and interface, the reference model and testbench (ten runs, 100% of
-lines and branches, 28 of 30 and 19 of 20 mutants caught), the RTL of every unit, the
-constraints for both modes, the flow to GDS with scan, bit slices, the clock tree, routing and
-the ECO stage, the hand-off views, and the project's own checks, all of which pass on
-`route-1-eco`.
+Closed: the specification and interface, the reference model and testbench (ten runs), the RTL
+of every unit (the register arrays recoded as packed arrays so that the sign-off's RTL reader
+passes), the constraints for both modes, the flow to GDS with scan, bit slices, the clock tree,
+routing and the ECO stage, the power grid (M8 and M9 widened, `runs/ir_grid.rst`), the hand-off
+views with their read-back, and the project's own checks, all of which pass on `route-2-eco`.
 
-Open, each in `signoff/pending`:
+Open:
 
-- VDD static drop 3.10% against 3%, at bank 3 on the east edge (`runs/ir_feed.rst`).
-- `tool:` the command's RTL reader stops on the register arrays written per element on gated
-  clocks, which the flow reads with `--no-implicit-memories`. Equivalence of the final netlist
-  with synthesis and the bench on both netlists pass in its place.
+- The clock-pin slew at typical, 61.5 ps against 60 ps on one pin (`signoff/pending`). The cause
+  is not established.
+- The ECO's detailed routing does not converge by itself. It stopped on DRT-1231 and, once the
+  nets of that pin were rerouted, ended with 696 spacing markers between clock nets and the
+  supply rails on M1 and M2, which the sign-off's deck does not find (`runs/route_2.rst`).
+- No single `make signoff` has run from a clean checkout to the end (see above).
+- The bit-slice flops are held FIRM through timing repair, so repair cannot resize them.
+- Two mutants survive (a clock-gate enable of the result store and one term of the codebook's
+  take). The conditions that keep them harmless are checked in every bench run by
+  `scripts/check_survivors.sh`, which the mutant draw cannot run (`doc/test_plan.rst`).
+- No hand-off view has been loaded into a chip-level run.
 
-Known weaknesses: the bit-slice flops are held FIRM through timing repair, so repair cannot
-resize them; three mutants survive and are argued harmless, not proved; the hand-off views
-(`build/views`) were written from `route-1-eco` stage by stage and not loaded into another tool;
-`make signoff` has not been run end to end from a clean checkout, only its stages one by one.
+Rebuild cost: `make signoff` took 1 h 59 min to its stop in the ECO at 8 threads, and the ECO,
+views and sign-off steps 1 h 52 min more, 83 minutes of it in the ECO's two routing passes. The
+memory peak is 24.4 GB, in detailed routing, so two routing runs cannot share a 48 GB machine.
 
-RTL freeze: the RTL is frozen at commit 525c7ac. Later RTL changes need a reason from a report,
-a review or a failing test. The frozen outline comes from 6,611 um2 of synthesized standard
-cells and 8,730 um2 of SRAMs at 52% utilization and 1.6:1: die 221.184 x 138.24 um (30,576 um2),
-core 216.864 x 133.92 um (29,042 um2) inside a 2.16 um margin, derived in `flow/floorplan.tcl`
-from a synthesis of the carry-save lane just before its last edits. `route-1` starts at 52.8%.
-
-The constraints set no clock-slew limit of their own (`set_max_transition -clock_path`), so
-the project measures none. signoff's clock check holds the clock pins to 60 ps at typical and
-reads 23 ps.
+RTL freeze: the RTL was frozen at commit 525c7ac. The register arrays were recoded afterwards
+for the sign-off's RTL reader (`runs/rtl_arrays.rst`). The frozen outline comes from 6,611 um2 of
+synthesized standard cells and 8,730 um2 of SRAMs at 52% utilization and 1.6:1: die 221.184 x
+138.24 um (30,576 um2), core 216.864 x 133.92 um inside a 2.16 um margin.
 
 ## Using the repository
 
@@ -83,12 +107,14 @@ with the ASAP7 platform of the flow.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/mimo_decoder.toml --only lock,design,bench,coverage,mutants`, the reset and latency checks, and `make ci-flow` |
+| `make ci` | the test command: `signoff run signoff/mimo_decoder.toml --only lock,design,bench,coverage,mutants`, the reset, latency and survivor simulations, and `make ci-flow`; it ends with the count of steps that passed and failed |
 | `make ci-flow` | synthesis through global placement, the flow's constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | the flow through detailed placement, with a timing report |
-| `make eco` | the post-route ECO and the power-grid patch, writing `6_eco.odb` and `6_eco.gds` |
-| `make signoff` | every stage from a clean build to GDS, the ECO and the views, then `signoff run` and the project's own checks |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC |
+| `make eco` | the post-route ECO, writing `6_eco.odb` and `6_eco.gds` |
+| `make views` | the hand-off views in `build/views` (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC, bit-slice script), read back by `scripts/check_views.tcl` |
+| `make signoff` | every stage from a clean build to GDS, the ECO and the views, then `make signoff-checks` |
+| `make signoff-checks` | `signoff run --record` and the project's own checks on the database that the stages left |
+| `make picture` | the layout picture of the final database, `doc/images/routed.png` |
 
 `.ci/run` installs what is missing and calls `make ci`.
 
