@@ -31,7 +31,7 @@ cells                        57,761            57,836
 Every project check passes on the ECO database: scan shift through the 8 chains, bit slices at
 0.000 um, the M7 reservation, the codebook transfer and the cell mix (SLVT 0.63%).
 
-The ECO was written while its session ran, so its GDS step (the klayout merge at the end of the
+The ECO script was still being edited while it ran, so its GDS step (the klayout merge at the end of the
 script) first ran from the shell with the same command, not from the script.
 
 Power-grid patch
