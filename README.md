@@ -22,6 +22,7 @@ The block is not signed off. Release 1.0 is commit 351e1b3 with this documentati
 hand-off views come from the best routed database, `route-2-eco`. That run gave SIGNOFF FAIL on one
 check: the clock-pin slew at typical is 61.5 ps against 60 ps on one of 7,269 clock pins. It
 now stands in `signoff/pending`, which was written after the run, so the run itself read FAIL.
+`signoff run --only clocks` on the same database with that file reads the check as open.
 `signoff run --release` on the same database fails on the same check (27 passed).
 
 `route-2` is `make signoff` from a clean checkout of commit 6e387de. It stopped in the ECO's
