@@ -3,6 +3,71 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# The tree's non-default rules double the spacing on every layer. Keep the LEF's spacing on M1
+# and M2, where every cell pin of the tree sits at the minimum spacing from the follow-pins: the
+# router leaves a wire's access to such a pin at that spacing, and a router that starts from the
+# routed database, as the ECO's does, then reads each of these accesses as a spacing violation
+# of the rule (693 of the 696 markers that the ECO of route-2-eco could not clear).
+set tech [[ord::get_db] getTech]
+set relaxed 0
+foreach rule [$block getNonDefaultRules] {
+    foreach layer_name {M1 M2} {
+        set layer [$tech findLayer $layer_name]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+            $layer_rule setSpacing [$layer getSpacing]
+            incr relaxed
+        }
+    }
+}
+puts "Non-default rules: spacing on M1 and M2 set to the LEF's in $relaxed layer rules"
+
+# Give each register that the tree builder left on a net of the upper tree, one that also
+# drives tree buffers, a BUFx12 of its own beside its clock pin. Such a register saw the slew
+# at the far end of a net that spans a whole branch of the tree (84 ps at SS on estimated
+# wires, against 57 ps at the worst leaf), and arrived a level early. The nearest leaf buffer
+# can lie 50 um away, so a new leaf of its own keeps the other leaves as they are.
+set leaf_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffered_registers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master_name]} {
+            lappend registers $iterm
+        } elseif {[regexp {^BUF} $master_name]} {
+            incr buffers
+        }
+    }
+    if {!$buffers} {
+        continue
+    }
+    foreach iterm $registers {
+        set register [$iterm getInst]
+        set name [string map {\\ {} [ {} ] {} . _ $ _} [$register getName]]
+        set buffer [odb::dbInst_create $block $leaf_buffer_master clkbuf_$name]
+        set leaf [odb::dbNet_create $block clknet_$name]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        $iterm disconnect
+        $iterm connect $leaf
+        lassign [$register getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr buffered_registers
+        puts "[$register getName] clocked through clkbuf_$name from [$net getName]"
+    }
+}
+puts "Registers on the upper tree given a clock buffer of their own: $buffered_registers"
+
 # Clock each SRAM from the net one level above the nearest leaf of the clock-gate tree,
 # through a buffer of its own beside the clock pin. The SRAM inputs need 50 ps of hold, so an
 # SRAM clocked with its flops needs about one hold buffer on each input. On the leaf itself
@@ -47,6 +112,20 @@ foreach entry $::sram_clock_pins {
     puts [format "%s clk buffered from %s, %.1f um away" $inst_name [$nearest getName] \
         [expr {$nearest_distance / double($dbu)}]]
 }
+detailed_placement
+
+# Split the tree's long nets with BUFx12 cells, so that the tree meets the SDC's clock-path
+# transition limit at SS. The builder's upper nets each drive up to 15 buffers across a
+# 64 x 29 um region of the H-tree, and the wire's resistance sets the slew at their far loads
+# (129 ps at SS on estimated wires), as it does on the ports' nets to the root buffers and
+# along the balance chains. Wires of 40 um at most, on estimated parasitics, bring every pin
+# of the tree under 52 ps at SS. The repair may use BUFx12 alone, as the builder does.
+estimate_parasitics -placement
+set_dont_use {BUF* INV* HB*}
+unset_dont_use BUFx12_ASAP7_75t_L
+repair_clock_nets -max_wire_length 40
+unset_dont_use {BUF* INV* HB*}
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 
 # Reorder the scan chains by clock leaf

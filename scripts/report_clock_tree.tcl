@@ -1,32 +1,11 @@
 # Clock tree report
 
-proc fail {message} {
-    puts "FAIL: $message"
-    exit 1
-}
-
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source [file normalize [file dirname [info script]]/common.tcl]
 
 # Find the corner, the layout and the constraints
 set corner [setting CLOCK_CORNER]
-switch -- $corner {
-    slow { set libraries [setting SLOW_LIB_FILES] }
-    fast { set libraries [setting FAST_LIB_FILES] }
-    default { fail "set CLOCK_CORNER to slow or fast" }
-}
-if {![llength $libraries]} {
-    fail "no Liberty files for the $corner corner, run through the flow's Makefile"
-}
-set odb [setting ODB]
-if {$odb eq ""} {
-    fail "set ODB to the routed database"
-}
-set spef [setting SPEF "[file rootname $odb].spef"]
+set libraries [corner_libraries $corner]
+lassign [routed_inputs] odb spef
 set sdc [setting FUNC_SDC_FILE [file normalize [file dirname [info script]]/../constraints/func.sdc]]
 set inputs [list $odb $sdc {*}$libraries]
 if {$spef ne "placement"} {
