@@ -35,9 +35,9 @@ PLACE_KEY := $(call inputs_hash,$(FLOORPLAN_KEY),$(wildcard flow/bit_slices.tcl)
     flow/scan_stitch.tcl flow/report_place.tcl)
 CTS_KEY := $(call inputs_hash,$(PLACE_KEY),flow/cts_prepare.tcl flow/cts_finish.tcl \
     flow/scan_reorder.tcl)
-ROUTE_KEY := $(call inputs_hash,$(CTS_KEY),flow/fill.tcl)
+ROUTE_KEY := $(call inputs_hash,$(CTS_KEY),flow/grt_prepare.tcl flow/fill.tcl)
 FINAL_KEY := $(call inputs_hash,$(ROUTE_KEY),flow/layer_rc.tcl)
-ECO_KEY := $(call inputs_hash,$(FINAL_KEY),flow/eco.tcl)
+ECO_KEY := $(call inputs_hash,$(FINAL_KEY),flow/eco.tcl flow/clock_network.tcl flow/wires.tcl)
 VIEWS_KEY := $(call inputs_hash,$(ECO_KEY),flow/views.tcl scripts/check_views.tcl)
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
@@ -135,6 +135,10 @@ signoff-checks:
 	check latency scripts/check_latency.sh; \
 	check survivors env FLOW_HOME=$(FLOW_HOME) scripts/check_survivors.sh; \
 	check scan env FLOW_HOME=$(FLOW_HOME) scripts/check_scan.sh $(FINAL_ODB); \
+	for corner in slow typical fast; do \
+	    check clock_slew_$$corner $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl \
+	        RUN_LOG_NAME_STEM=clock_slew_$$corner CLOCK_CORNER=$$corner ODB=$(FINAL_ODB); \
+	done; \
 	for corner in slow fast; do \
 	    check clock_tree_$$corner $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl \
 	        RUN_LOG_NAME_STEM=clock_tree_$$corner CLOCK_CORNER=$$corner ODB=$(FINAL_ODB); \

@@ -71,6 +71,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 export SCAN_REORDER_TCL = $(FLOW_DIR)/scan_reorder.tcl
+export CLOCK_NETWORK_TCL = $(FLOW_DIR)/clock_network.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -78,7 +79,8 @@ export MIN_CLK_ROUTING_LAYER = M5
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
-# Routing
+# Routing. The global route step repairs with more margin than the earlier steps.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
 
 # Final report
