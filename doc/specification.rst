@@ -352,6 +352,41 @@ buffer at SS on estimated wires. The estimate overstates the routed clock delay 
 lose that much hold margin, and the ECO repairs them (5.3 ps short at FF before it in
 ``route-2``).
 
+Clock slew
+~~~~~~~~~~
+
+Both modes' SDCs limit the transition on the clock path to 60 ps
+(``set_max_transition -clock_path 60 [all_clocks]``), at every corner. The tree meets it at SS as
+built, and sign-off's 60 ps at typical on the clock pins of the registers then follows with
+margin. The limit comes from the tree's cells in the SS Liberty, with a 20 ps input slew:
+
+* A BUFx12 output rises in 15 ps into 5.8 fF and 56 ps into 46 fF, about 1 ps a fF. A leaf of 30
+  registers is 14 fF of clock pins (0.46 fF each), and its wire, up to 150 um at 0.17 fF/um on M5,
+  adds 25 fF: 39 fF, under 50 ps at the buffer.
+* An ICGx1 output rises in 37 ps into 2.9 fF and 70 ps into 5.8 fF, 11.5 ps a fF. Each clock gate
+  drives the BUFx12 at the root of its own subtree (1.16 fF) a few um away, about 2 fF in all: under
+  40 ps.
+* The wire adds where it is long. M5 has 19 ohm/um, so a net of 130 um with 20 fF on it puts
+  about as much again on its far loads as the buffer does. The tree builder's upper nets each drive
+  up to 15 buffers across a 64 x 29 um region of the H-tree, and reached 129 ps at SS at their far
+  loads on estimated wires. ``flow/cts_finish.tcl`` therefore splits every net of the tree to 40 um
+  of wire at most, with BUFx12 cells, which brings every pin of the tree under 52 ps at SS on the
+  same estimate.
+* At typical the same cells are 0.68 times as slow (BUFx12 into 46 fF: 38 ps against 56), so a
+  leaf that meets 60 ps at SS stays near 40 ps at typical, however its wire is routed within the
+  40 um between buffers.
+
+The tree builder also left two registers on one of its upper nets, which drives leaf buffers
+across a branch of the tree. One of them, ``u_codebook.memory_enable[1]``, saw that net's far-end
+slew: 84 ps at SS and 75 ps at typical on estimated wires, and 61.5 ps at typical on the routed
+layout of ``route-2-eco``, the one pin over sign-off's limit there. ``flow/cts_finish.tcl`` now
+gives every register on an upper net a BUFx12 of its own beside its clock pin.
+
+``scripts/check_clock_slew.tcl`` measures the slew at every pin of the clock network on the final
+layout (the ports' nets, each buffer and clock gate with its input and output, the SRAM clock
+buffers, the dummy loads, and the clock pins of the registers and SRAMs), at SS, typical and FF
+in both modes, and fails on any pin over the SDC's limit. ``make signoff`` runs it.
+
 You can print these tables for a routed database with:
 
 .. code-block:: sh
@@ -514,3 +549,50 @@ third of the drop is on the M2 follow-pins. With the rails swapped between strap
 1.32% on VDD and 1.60% on VSS, so either assignment of the pads leaves more than 1% of margin.
 These figures were taken on the routed layout of ``route-1-eco`` with M8, M9 and their vias rebuilt
 (``runs/ir_grid.rst``).
+
+Timing closure after routing
+----------------------------
+
+Hold and slew are repaired three times: after the clock tree on estimated wires, after global
+routing on the global routes, and once more after detailed routing on extracted parasitics. Each
+repair works at SS and FF. The tree step repairs hold in the shift mode's constraints as well.
+The global route step uses the flow's constraints, which leave ``scan_en`` free, so the scan paths
+are timed there at the functional clocks.
+
+Detailed routing takes back part of the hold slack that global routing's estimate gives. On the
+flow of commit 6727200 (run ``final-6727200``), ``scripts/hold_takeback.tcl`` compared the two
+for the 9,348 endpoints under 30 ps at FF in the functional mode:
+
+=======================  =========
+Hold slack lost          Endpoints
+=======================  =========
+more than 0 ps           7,154
+more than 2 ps           761
+more than 4 ps           82
+more than 8 ps           46
+more than 15 ps          6
+=======================  =========
+
+The 46 endpoints that lose more than 8 ps are almost all paths from ``core_clk`` into ``ctrl_clk``
+registers, ``u_control.s_axil_rdata`` from the codebook's read data among them. The estimate
+overstates the delay of the ``core_clk`` tree more than that of ``ctrl_clk``, so after routing the
+``ctrl_clk`` registers are clocked later than the estimate says (see *Balance of the two
+clocks*), and their hold from ``core_clk`` shrinks. The global route step therefore repairs hold
+to 14 ps, 4 ps above the flow's 10 ps (``flow/grt_prepare.tcl``), and slew with 10% of margin
+under Liberty's limit. Covering the 46 there as well would have needed a margin of 27 ps, which
+9,661 endpoints are under at that stage, so they are left to the post-route ECO.
+
+The ECO (``flow/eco.tcl``) times the routed database on its extracted parasitics at SS, typical
+and FF, repairs slew, then hold in both modes to 11 ps. ``repair_timing`` can read an endpoint
+above the margin where the timer reads it under (``ctrl_reset`` at 11.0 against 7.7 ps in trial
+``eco-trial-2``), so the ECO then buffers each register input that the timer still reads under
+the margin with a BUFx2, up to three. It places the new cells a site clear of their neighbours
+with every other cell locked, and routes only the nets of those cells. It holds the whole clock
+network (nets, buffers, clock gates and dummy loads) and resizes no register, so no clock net is
+rerouted. The router runs with the flow's own settings (routing layers, iteration limit, thread
+count), and the ECO fails on any marker left at its end. It counts the nets whose wire shapes
+changed and the cells that moved besides its own, extracts the result, and times hold again in
+a session of its own for each mode, as sign-off does: in the ECO's own session the two modes'
+constraints have been read over each other, and the trial read ``ctrl_reset`` at 7.7 ps there
+against 11.6 ps in a session of its own. While any corner in either mode is under 10 ps, it
+buffers the inputs that those sessions list and routes again, three rounds at most.

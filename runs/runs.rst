@@ -20,14 +20,20 @@ route-1              GDS, sign-off     2       57,761  +29.6      0         -2.6
 route-1-eco          ECO, sign-off     2       57,836  +22.9      0         +4.6   0         0    7,583 (cells), 56.5%
 ir-feed-2            IR on route-1     2                                                          VDD 3.10%, VSS 2.13%
 synth-rtl-arrays     synthesis         2       48,318                                             14,687
-cts-reorder          clock tree        2                                                             2,992 hold buffers
-cts-sram-leaf        clock tree        2                                                             2,062 hold buffers
-grt-reorder          global route      2       52,412  +11.0      0              0
+cts-reorder          clock tree        2                                                          2,992 hold buffers
+cts-sram-leaf        clock tree        2                                                          2,062 hold buffers
+grt-reorder          global route      2       52,412  +11.0      0                0
 grid-1               IR on route-1     2                                                          VDD 1.50%, VSS 1.26%
 grid-1-mirror        IR on route-1     2                                                          VDD 1.32%, VSS 1.60%
 route-2              GDS, stopped      2       50,504  +36.8      0         -5.3   0         0    16,021 (macros), 55%
 route-2-eco          ECO, sign-off     2       52,650  +36.8      0         +1.9   0         0    7,185 (cells), 55.2%
 route-3              global route      2                                           0              same databases as route-2
+final-6727200        final report      2                                    -5.3   0         0    clock pin 61.5 ps at TT
+cts-leaf-buffer      clock tree        2                                                          register clock pins 31.5 ps
+cts-split-40         clock tree        2               +10.5                                      3,041 hold buffers
+grt-margin-14        global route      2       58,011  +9.7       0         +13.7  0              1,043 hold buffers
+eco-trial-1          ECO, stopped      2                                                          DRT-1231 in iteration 2
+eco-trial-2          ECO               2                                    +11.0            0    158 cells, 29 min routing
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -43,3 +49,7 @@ Records:
 * :doc:`ir_grid`: the drop by layer and the widened M8 and M9 grid (``grid-1``, ``grid-1-mirror``).
 * :doc:`route_2`: the trials to the clock tree, the second pass to GDS, its ECO and sign-off
   (``cts-reorder``, ``cts-sram-leaf``, ``grt-reorder``, ``route-2``, ``route-2-eco``, ``route-3``).
+* :doc:`route_4`: the cause of the clock-pin slew, the tree's changes, the hold that routing
+  takes back, the rewritten ECO and the clean run of release 1.1 (``final-6727200``,
+  ``cts-leaf-buffer``, ``cts-split-40``, ``grt-margin-14``, ``eco-trial-1``, ``eco-trial-2``,
+  ``route-4``).

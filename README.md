@@ -16,26 +16,33 @@ corner-turn writer magenta, reader red, codebook dark green, control purple, fra
 Other logic is grey. The codebook SRAMs sit against the north edge and the corner-turn banks in
 two rows in the east, with the bank data registers in the channels between facing banks.
 
-## Release 1.0
+## Release 1.1 (in progress)
 
-The block is not signed off. Release 1.0 is commit 351e1b3 with this documentation, and its
-hand-off views come from the best routed database, `route-2-eco`. That run gave SIGNOFF FAIL on one
-check: the clock-pin slew at typical is 61.5 ps against 60 ps on one of 7,269 clock pins. It
-now stands in `signoff/pending`, which was written after the run, so the run itself read FAIL.
-`signoff run --only clocks` on the same database with that file reads the check as open.
-`signoff run --release` on the same database fails on the same check (27 passed).
+Release 1.1 changes the clock tree, the global route step's margins and the post-route ECO, each
+where its cause lies (`runs/route_4.rst`):
 
-`route-2` is `make signoff` from a clean checkout of commit 6e387de. It stopped in the ECO's
-detailed routing on DRT-1231, a pin without an access point. The ECO was made to reroute such
-nets (351e1b3), and `make eco views signoff-checks` ran the ECO, the views and every sign-off step
-again on the same build, since no earlier stage's inputs had changed (`route-2-eco`). A
-`make signoff` of 351e1b3 from a clean checkout (`route-3`) rebuilt the same databases byte for
-byte through global routing and was stopped there, because two detailed routers do not fit in
-memory together. So no single `make signoff` has yet run from a clean checkout to the end.
+- The one clock pin over sign-off's slew limit in release 1.0, `u_codebook.memory_enable[1]/CLK`
+  at 61.5 ps at typical, already had that slew on the final database before the ECO
+  (`final-6727200`). The tree builder had hung two registers on an upper net of the tree, 140 um
+  of wire that drives leaf buffers across a branch. `flow/cts_finish.tcl` now gives each such
+  register a BUFx12 of its own, splits every net of the tree to 40 um of wire with BUFx12 cells,
+  and both modes' SDCs limit the clock path's transition to 60 ps (derived in the
+  specification's clock slew section). `scripts/check_clock_slew.tcl` measures every pin of the
+  clock network at SS, typical and FF in both modes, and `make signoff` fails on any over the
+  limit.
+- The ECO no longer reroutes clock nets. It holds the clock network, resizes no register, routes
+  only the nets of its own cells with the flow's router settings, fails on any router marker,
+  counts the nets whose wires changed, and times each mode after routing in a session of its
+  own. The tree's non-default rules keep the LEF's spacing on M1 and M2, where the router leaves
+  every clock pin's access at that spacing; read back from the database those accesses were the
+  696 markers of release 1.0's ECO. On the trial database the ECO's routing converged in four
+  iterations and 29 minutes (`eco-trial-2`).
+- The global route step repairs hold to 14 ps and slew with 10% of margin
+  (`flow/grt_prepare.tcl`), from the hold that detailed routing took back on `final-6727200`.
 
-Commits after 351e1b3 change only documents, run records, `signoff/pending`, the layout picture,
-its script's usage line and the Makefile's `picture` target. The flow, RTL, constraints and sign-off configuration are
-those of the run.
+A clean `make signoff` of the release commit (`route-4`) has not finished yet. Until it has, the
+figures below are those of release 1.0's run `route-2-eco`, whose flow and RTL are those of commit
+351e1b3.
 
 ## Targets
 
@@ -79,12 +86,13 @@ views with their read-back, and the project's own checks, all of which pass on `
 
 Open:
 
-- The clock-pin slew at typical, 61.5 ps against 60 ps on one pin (`signoff/pending`). The cause
-  is not established.
-- The ECO's detailed routing does not converge by itself. It stopped on DRT-1231 and, once the
-  nets of that pin were rerouted, ended with 696 spacing markers between clock nets and the
-  supply rails on M1 and M2, which the sign-off's deck does not find (`runs/route_2.rst`).
-- No single `make signoff` has run from a clean checkout to the end (see above).
+- Release 1.0 read SIGNOFF FAIL on the clock-pin slew at typical, 61.5 ps against 60 ps on one
+  pin. The cause is found and fixed in the flow (above); the clean run that measures the fix is
+  not finished, so `signoff/pending` is empty and the check is open until that run reads it.
+- The rewritten ECO converged on the trial database (`eco-trial-2`, `runs/route_4.rst`); it has
+  not yet run inside a clean `make signoff`, and its second round (buffering what the sessions of
+  their own still read under 10 ps) has run only without the router.
+- No single `make signoff` has run from a clean checkout to the end.
 - The bit-slice flops are held FIRM through timing repair, so repair cannot resize them.
 - Two mutants survive (a clock-gate enable of the result store and one term of the codebook's
   take). The conditions that keep them harmless are checked in every bench run by
@@ -114,7 +122,7 @@ with the ASAP7 platform of the flow.
 | `make eco` | the post-route ECO, writing `6_eco.odb` and `6_eco.gds` |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC, bit-slice script), read back by `scripts/check_views.tcl` |
 | `make signoff` | every stage from a clean build to GDS, the ECO and the views, then `make signoff-checks` |
-| `make signoff-checks` | `signoff run --record` and the project's own checks on the database that the stages left |
+| `make signoff-checks` | `signoff run --record` and the project's own checks on the database that the stages left, the clock slew at every clock pin at SS, typical and FF among them |
 | `make picture` | the layout picture of the final database, `doc/images/routed.png` |
 
 `.ci/run` installs what is missing and calls `make ci`.
