@@ -129,19 +129,22 @@ proc time_mode {mode} {
     }
 }
 
-# A wire's shapes, sorted, to tell which nets the router changed: a wire that the router wrote
-# back in another order reads the same
+# A wire's content, to tell which nets the router changed: its routed length on each layer,
+# its vias with their places and its patches' places. The extraction of an earlier round splits
+# segments without moving them, so segments are summed by layer rather than compared one by one.
 source [file join [file dirname [info script]] wires.tcl]
 proc wire_key {net} {
-    set shapes {}
+    set lengths [dict create]
+    set others {}
     foreach shape [wire_shapes $net] {
         if {[lindex $shape 0] eq "segment"} {
-            lassign $shape kind layer x1 y1 x2 y2
-            set shape [list $kind $layer {*}[lsort [list [list $x1 $y1] [list $x2 $y2]]]]
+            lassign $shape - layer x1 y1 x2 y2
+            dict incr lengths $layer [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        } else {
+            lappend others $shape
         }
-        lappend shapes $shape
     }
-    return [lsort -unique $shapes]
+    return [list [lsort -stride 2 [dict get $lengths]] [lsort $others]]
 }
 
 proc wire_keys {block} {
@@ -287,8 +290,23 @@ proc fresh_hold {mode odb spef limit} {
     return [list worst $worst ends $ends]
 }
 
+# Extract a database's parasitics in a session of its own
+proc extract_fresh {odb spef} {
+    set script [file tempfile path eco_extract.tcl]
+    puts $script [list read_db $odb]
+    puts $script {define_process_corner -ext_model_index 0 X}
+    puts $script [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+    puts $script [list write_spef $spef]
+    close $script
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    exec $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $path >@ stdout 2>@ stderr
+    file delete $path
+    if {![file readable $spef]} {
+        error "ECO: the extraction wrote no $spef"
+    }
+}
+
 # Rounds of repair, placement, routing and extraction
-define_process_corner -ext_model_index 0 X
 time_mode func
 report_corners "Functional mode before the ECO"
 set parasitics $results/6_final.spef
@@ -446,14 +464,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     check_placement
     global_connect
 
-    # Extract the result and time it
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # Extract the result in a session of its own, since extract_parasitics drops the router's
+    # patches from the wires of the session that it runs in, and time it
+    write_db $results/6_eco.odb
     set parasitics $results/6_eco.spef
-    write_spef $parasitics
+    extract_fresh $results/6_eco.odb $parasitics
     foreach corner $corners {
         read_spef -corner $corner $parasitics
     }
-    write_db $results/6_eco.odb
     set low ""
     set under {}
     foreach mode {func shift} {
