@@ -375,6 +375,24 @@ margin. The limit comes from the tree's cells in the SS Liberty, with a 20 ps in
 * At typical the same cells are 0.68 times as slow (BUFx12 into 46 fF: 38 ps against 56), so a
   leaf that meets 60 ps at SS stays near 40 ps at typical, however its wire is routed within the
   40 um between buffers.
+* Routing can lengthen a net well past the estimate. In ``route-4`` the root net of the gated
+  subtree ``u_corner_turn_reader.g_buffer[12].entry_clk``, a BUFx12 driving eight BUFx12 over
+  31 x 12 um, was routed to 116 um against 83 um for the spanning tree of its pins, and its far
+  loads read 64.0 ps at SS, over the limit at four pins (60.6 to 64.0 ps), though 58.9 ps at
+  typical. No register clock pin came near: 31.9 ps at SS, 25.3 ps at typical. Global routing's
+  estimate had read those four pins at 78 to 81 ps, so it, and not the placement estimate, is
+  where the tree's slew is to be judged before routing.
+* The serial splits cost balance. ``repair_clock_nets`` put BUFx12 cells in series on 20 nets of
+  the upper tree, so the branches below them gained up to four levels, and in ``route-4`` the
+  skew among flip-flops rose from 104 to 177 ps at SS and the port registers spread beyond
+  sign-off's 5% of the period. Sharing a wide net's load between its driver and clones of it
+  beside the driver keeps every load at its level: on the placement of ``route-4`` (trial
+  ``cts-clone-only``, clones alone) the skew was 113 ps against 174 ps for the tree of ``route-4``
+  on the same estimate, and the tree step's hold buffers 2,405 against 3,041. Clones alone
+  leave 19 pins over the limit on that estimate: the ports' nets to the root buffers and the
+  balance chains, which lie in front of all their sinks alike, so that a serial split there costs
+  no balance, and the nets that feed the SRAM clock buffers and the macro tree. That tree, clones
+  on wide nets and serial splits on chains, has not been built yet.
 
 The tree builder also left two registers on one of its upper nets, which drives leaf buffers
 across a branch of the tree. One of them, ``u_codebook.memory_enable[1]``, saw that net's far-end

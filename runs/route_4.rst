@@ -176,3 +176,114 @@ accesses at the LEF's spacing; read back from the database, the same shapes coun
 of the rule. The tree's rules now keep the LEF's spacing on M1 and M2 from the tree step on, so
 the flow's router and the ECO's read the same rule, and double spacing stays on M3 to M7, where
 the tree is routed.
+
+The clean run (route-4)
+-----------------------
+
+``make signoff`` of commit e3eb430 from a clean clone, build/ an empty link under /var/cache,
+HOME empty, 8 threads, no other router on the machine and nothing edited in the clone while it
+ran. Stage times from the flow's logs:
+
+==================  ==========  ==========  ==============================================
+Stage               Time        Peak        Result
+==================  ==========  ==========  ==============================================
+synthesis           0:39        0.7 GB
+floorplan           1:19        0.8 GB
+placement           6:02        1.4 GB      52,102 cells, 53.5% utilization
+clock tree          2:49        1.5 GB      2 registers buffered, 41 split buffers, 3,041
+                                            and 50 hold buffers
+global route        8:20        2.1 GB      no overflow, 1,043 hold buffers, setup +9.7 ps,
+                                            hold +13.7 ps
+detailed route      55:44       23.6 GB     7 iterations to 0 violations, 301,510 um
+fill, final report  3:23        2.4 GB      58,011 cells, 55.6%, setup +24.6 ps
+==================  ==========  ==========  ==============================================
+
+The ECO's first round changed 5 cells (1 for slew, 4 hold buffers) and routed their 10 nets:
+33 markers after iteration 0, none after iteration 1, and no other net's wire changed. Timed in
+sessions of their own, hold at FF was +11.4 ps in func and +8.1 ps in shift. The shift mode's
+endpoints under 10 ps were all ``ctrl_clk`` registers fed from ports: ``ctrl_reset`` (8.1 ps),
+``u_control.s_axil_rvalid`` (8.6), ``s_axil_arready`` (9.5) and ``write_address[2]`` (9.7). The
+ECO's own session had read ``ctrl_reset`` at 15.2 ps and ``s_axil_rvalid`` at 15.8 ps after its
+repair, and routing had changed none of their nets, so the loss is the difference between the
+two sessions' readings of the port budgets, not routing. The second round buffered those four
+inputs.
+Its routing converged in two iterations (11 min 10 s and 11 min 7 s, 1 marker, then none), and
+sessions of their own then read hold at FF at +11.4 ps in func and +11.3 ps in shift. The ECO
+took 58 minutes for its two rounds. It counted 39,286 other nets with changed wires in the second
+round; their routed lengths by layer are unchanged (five of them compared on ``6_final.odb`` and
+``6_eco.odb`` with ``scripts/report_nets.tcl``). What changed is that their patches were gone: see
+the sign-off below.
+
+``make signoff`` of route-4 ran 2 h 34 min 55 s with a memory peak of 26.6 GB (the ECO's router).
+
+Sign-off of route-4
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run --record`` read SIGNOFF FAIL: 23 checks passed; routing, drc, lvs and clocks
+failed. ``runs/signoff.csv`` holds its figures.
+
+==============================  =====================  =========================================
+Item                            route-4                Limit, remark
+==============================  =====================  =========================================
+setup, func, SS                 +24.6 ps               slack >= 0
+hold, func, SS / FF             +27.2 / +11.4 ps       slack >= 0; the flow repairs to 10 ps
+hold, shift, SS / FF            +31.0 / +11.1 ps       slack >= 0
+setup, shift, SS                +2.19 ns
+clock-pin slew at TT            25.3 ps                60 ps
+port skew, func, SS             65.7 ps                45.5 ps: fails, 64 of 161 port registers
+port skew, func, TT             49.3 ps                45.5 ps: fails
+clock insertion, SS             352.7 / 363.2 ps       core_clk / ctrl_clk mean
+skew among flip-flops, SS       176.7 ps               104 ps in route-2-eco
+IR drop                         1.52%                  3%
+power, sustained workload       74.9 mW
+placed cells, utilization       54,265, 55.6%
+wire                            301,519 um
+router markers in the layout    21,383                 the ECO's lost patches, below
+DRC                             21,890 markers         the same cause
+==============================  =====================  =========================================
+
+Routing, DRC and LVS failed on one cause, the ECO's: it wrote ``6_eco.odb`` after
+``extract_parasitics`` had run in its session, and that command drops the router's patches from
+the wires. All 85,893 patches of 39,280 nets were lost (counted on ``6_final.odb`` and
+``6_eco.odb``). The routing check then found 15,930 M2 and 868 M3 minimum-area markers and 4,188
+corner-spacing markers, the deck 20,432 V1 enclosures by M2 and corner spacings on M2 and M3, and
+LVS four database shapes missing from the GDS. The sign-off's own note says as much: "no wire has
+a patch: extract_parasitics drops them". Commit a220535 writes the database first and extracts
+it in a separate session.
+
+The clocks check failed on port skew. The flip-flops on port paths must be clocked within 5% of
+the period of the mean; ``core_reset`` (the top's one register, on the ungated tree) is at
+287 ps against a mean of 353 ps at SS. The cause is the tree's serial splits: ``repair_clock_nets``
+put BUFx12 cells in series on 20 nets of the upper tree, so the branches below those nets gained
+up to four levels. The gated domains now span 311 to 427 ps (levels 10 to 14), against 281 to
+370 ps in ``route-2-eco``, and the ungated registers 255 to 356 ps. Skew among all flip-flops
+rose from 104 to 177 ps, and the tree step's hold buffers from 2,356 to 3,041. The clock-pin
+slew, the check that release 1.0 failed, passed at 25.3 ps.
+
+The project's own steps: 12 passed, 2 failed. The sign-off step failed as above, and
+``clock_slew_slow`` failed on the four buffer inputs of the gated root net of
+``u_corner_turn_reader.g_buffer[12].entry_clk`` (60.6 to 64.0 ps at SS against 60 ps; the worst
+register clock pin 31.9 ps). Typical (worst 58.9 ps) and FF passed. The reset, latency and
+survivor simulations, the scan shift through all 8 chains, the clock-tree reports, bit slices,
+the M7 reservation, the codebook transfer and the cell mix passed.
+
+Trials on the placement of route-4
+----------------------------------
+
+Both trials ran the tree step on the placed database of ``route-4``, at 4 threads.
+
+* ``cts-clone``: before the serial splits, every net of the upper tree that drives 6 or more
+  cells over more than 30 um of half-perimeter shares its load with BUFx12 clones beside its
+  driver, fed from the driver's input (57 clones). ``repair_clock_nets`` then still split 22 nets
+  (36 buffers), and the tree step added 3,085 hold buffers. Global routing's estimate read no pin
+  of the tree over 47.4 ps at SS, where ``route-4``'s read 81.4 ps; setup +10.1 ps and hold
+  +13.3 ps after global routing, no overflow.
+* ``cts-clone-only``: the clones without ``repair_clock_nets``. The tree step added 2,405 hold
+  buffers, and on the placement estimate the skew among flip-flops was 113.0 ps (``route-4``'s
+  tree: 173.7 ps on the same estimate), the ungated registers spreading 29.7 ps (107.1 ps).
+  19 pins stayed over 60 ps on that estimate: the port net to ``clkbuf_0_core_clk`` (141 ps),
+  the balance chain (132 ps), the macro tree and the SRAM clock buffers' feeds (106 to 110 ps).
+
+Neither change is in the flow: neither has been routed. The next tree to build is clones on the
+wide nets and serial splits on the chains alone, judged at global routing with
+``scripts/check_clock_slew.tcl`` (``SPEF=global_route``) and ``scripts/report_clock_tree.tcl``.

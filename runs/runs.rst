@@ -34,6 +34,9 @@ cts-split-40         clock tree        2               +10.5                    
 grt-margin-14        global route      2       58,011  +9.7       0         +13.7  0              1,043 hold buffers
 eco-trial-1          ECO, stopped      2                                                          DRT-1231 in iteration 2
 eco-trial-2          ECO               2                                    +11.0            0    158 cells, 29 min routing
+route-4              GDS, sign-off     2       54,265  +24.6      0         +11.1  0         21k  7,311 (cells), 55.6%
+cts-clone            global route      2       58,146  +10.1      0         +13.3  0              tree slew 47.4 ps (grt est.)
+cts-clone-only       clock tree        2                                                          skew 113 ps, 2,405 hold buf.
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -52,4 +55,4 @@ Records:
 * :doc:`route_4`: the cause of the clock-pin slew, the tree's changes, the hold that routing
   takes back, the rewritten ECO and the clean run of release 1.1 (``final-6727200``,
   ``cts-leaf-buffer``, ``cts-split-40``, ``grt-margin-14``, ``eco-trial-1``, ``eco-trial-2``,
-  ``route-4``).
+  ``route-4``, ``route-4-eco2``, ``cts-clone``, ``cts-clone-only``).

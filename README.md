@@ -10,13 +10,13 @@ receive channels (eight virtual channels), and the SoC carries eight of them.
 
 <img src="doc/images/routed.png" alt="Routed block" width="560">
 
-The picture shows the routed block of run `route-2-eco` (west on the left, supply nets hidden).
+The picture shows the routed block of run `route-4` (west on the left, supply nets hidden).
 Flip-flops are coloured by unit: lanes green, phasor rotator yellow, result store cyan,
 corner-turn writer magenta, reader red, codebook dark green, control purple, frame control blue.
 Other logic is grey. The codebook SRAMs sit against the north edge and the corner-turn banks in
 two rows in the east, with the bank data registers in the channels between facing banks.
 
-## Release 1.1 (in progress)
+## Release 1.1 (not signed off)
 
 Release 1.1 changes the clock tree, the global route step's margins and the post-route ECO, each
 where its cause lies (`runs/route_4.rst`):
@@ -25,8 +25,8 @@ where its cause lies (`runs/route_4.rst`):
   at 61.5 ps at typical, already had that slew on the final database before the ECO
   (`final-6727200`). The tree builder had hung two registers on an upper net of the tree, 140 um
   of wire that drives leaf buffers across a branch. `flow/cts_finish.tcl` now gives each such
-  register a BUFx12 of its own, splits every net of the tree to 40 um of wire with BUFx12 cells,
-  and both modes' SDCs limit the clock path's transition to 60 ps (derived in the
+  register a BUFx12 of its own and splits every net of the tree to 40 um of wire with BUFx12
+  cells, and both modes' SDCs limit the clock path's transition to 60 ps (derived in the
   specification's clock slew section). `scripts/check_clock_slew.tcl` measures every pin of the
   clock network at SS, typical and FF in both modes, and `make signoff` fails on any over the
   limit.
@@ -35,73 +35,94 @@ where its cause lies (`runs/route_4.rst`):
   counts the nets whose wires changed, and times each mode after routing in a session of its
   own. The tree's non-default rules keep the LEF's spacing on M1 and M2, where the router leaves
   every clock pin's access at that spacing; read back from the database those accesses were the
-  696 markers of release 1.0's ECO. On the trial database the ECO's routing converged in four
-  iterations and 29 minutes (`eco-trial-2`).
+  696 markers of release 1.0's ECO.
 - The global route step repairs hold to 14 ps and slew with 10% of margin
   (`flow/grt_prepare.tcl`), from the hold that detailed routing took back on `final-6727200`.
 
-A clean `make signoff` of the release commit (`route-4`) has not finished yet. Until it has, the
-figures below are those of release 1.0's run `route-2-eco`, whose flow and RTL are those of commit
-351e1b3.
+`route-4` is one uninterrupted `make signoff` of commit e3eb430 from a clean clone (build/ an
+empty link, HOME empty, 8 threads, no other router running): 2 h 35 min, 26.6 GB peak. It read
+SIGNOFF FAIL: 23 checks passed; routing, drc, lvs and clocks failed.
+
+- Routing, DRC and LVS failed on the ECO alone: it wrote its database after
+  `extract_parasitics`, which drops the router's patches, so all 85,893 patches were lost.
+  Commit a220535 extracts in a separate session; `route-4-eco2` ran that ECO, the views and the
+  sign-off steps again on the same build (see below).
+- Clocks failed on port skew, 65.7 ps at SS against 45.5 ps (5% of the period): the tree's
+  serial splits added up to four levels to some branches, and skew among the flip-flops rose from
+  104 to 177 ps. The clock-pin slew, which release 1.0 failed, passed at 25.3 ps.
+- The project's clock slew step failed at SS on four buffer inputs of one gated root net, 60.6
+  to 64.0 ps against the SDC's 60 ps (register clock pins 31.9 ps). Typical and FF passed.
+
+`signoff run --release` was not run on `route-4`: with checks failing it cannot pass.
 
 ## Targets
 
-Every figure below comes from `route-2-eco` (`runs/route_2.rst`, `runs/signoff.csv`). Slack,
-drop and power are estimates where they rest on the typical-only SRAM models: the SRAM arcs are
-timed through a 10% derate, and the drop and power carry the specification's SRAM power on top
-of Liberty's (58.9 mW in the SRAMs, where the specification gives 28 mW).
+Every figure below comes from `route-4` (`runs/route_4.rst`, `runs/signoff.csv`), made by the
+flow and RTL of commit e3eb430. Slack, drop and power are estimates where they rest on the
+typical-only SRAM models: the SRAM arcs are timed through a 10% derate, and the drop and power
+carry the specification's SRAM power on top of Liberty's (58.9 mW in the SRAMs, where the
+specification gives 28 mW).
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
-| Setup at SS with OCV, func | slack >= 0 | +36.8 ps | yes |
-| Setup, shift | slack >= 0 | +2.18 ns at SS | yes |
-| Hold at SS | slack >= 0 | +19.8 ps func, +23.0 ps shift | yes |
-| Hold at FF | slack >= 0 | +5.3 ps func, +1.9 ps shift | yes |
-| Clock-pin slew at TT | <= 60 ps | 61.5 ps on 1 of 7,269 pins | no |
-| Electrical (slew, capacitance, port buffers) | Liberty limits | 0 pins over, 0 ports unbuffered | yes |
-| Static IR drop | <= 3% per rail | VDD 1.52%, VSS 1.28% with the feed of the integration notes | yes |
-| SLVT share | <= 25% of cells | 0.70% of 52,650 cells (`check_cells.tcl`) | yes |
+| Setup at SS with OCV, func | slack >= 0 | +24.6 ps | yes |
+| Setup, shift | slack >= 0 | +2.19 ns at SS | yes |
+| Hold at SS | slack >= 0 | +27.2 ps func, +31.0 ps shift | yes |
+| Hold at FF | slack >= 0, 10 ps aimed at | +11.4 ps func, +11.1 ps shift | yes |
+| Clock-pin slew at TT | <= 60 ps | 25.3 ps | yes |
+| Clock-path transition, SDC | <= 60 ps at every corner | 64.0 ps at SS on 4 tree buffer inputs; 58.9 ps at TT | no |
+| Port registers' clock within 5% of the period of the mean | 45.5 ps | 65.7 ps at SS, 49.3 ps at TT | no |
+| Electrical (slew, capacitance, port buffers) | Liberty and SDC limits | pass | yes |
+| Static IR drop | <= 3% per rail | 1.52% | yes |
+| SLVT share | <= 25% of cells | 0.69% of 54,265 cells (`check_cells.tcl`) | yes |
 | Decode latency | <= 28 cycles | 19 cycles (`check_latency.sh`, RTL assertion) | yes |
 | Codebook word to all lanes in one cycle, buffers only | structure | 1,024 paths, buffers and inverters only | yes |
 | Bit slices within 2 um of their slots after routing | 2 um | 0.000 um over 2,112 flops, held FIRM through repair | yes |
 | M7 reservation | no metal on tracks 0, 3, 6 ... | none (`check_m7.tcl`) | yes |
 | Throughput | 16 cycles per bin | 16.0, and 16.0 with the sink at half rate | yes |
 | Scan shift through every chain | all 8 chains | pass (`check_scan.sh`) | yes |
-| DRC, LVS | clean | clean (the deck samples 65 of 322 windows) | yes |
+| DRC, LVS, routing | clean | failed: the ECO's lost patches (fixed in a220535) | no |
 | Die area | 30,576 to 30,577 um2 | 30,576.5 um2 (221.184 x 138.24 um) | yes |
-| Placed cells | about 50,000 | 52,650 after the tree, repair and ECO | |
-| Utilization | 52% at the start | 55.2% after routing | |
+| Placed cells | about 50,000 | 54,265 after the tree, repair and ECO | |
+| Utilization | 52% at the start | 55.6% after routing | |
 
-Other figures of the same run: 74.6 mW on the sustained workload, clock insertion 317 ps mean
-(core_clk) and 350 ps (ctrl_clk) at SS, skew 104 ps, port skew 57 ps, 300,150 um of signal wire.
-Coverage is 100% of lines and branches, and mutants are caught at 29 of 30 and 19 of 20.
+Other figures of the same run: 74.9 mW on the sustained workload, clock insertion 353 ps mean
+(core_clk) and 363 ps (ctrl_clk) at SS, skew 177 ps, 301,519 um of signal wire. Coverage is 100%
+of lines and branches, and mutants are caught at 29 of 30 and 19 of 20.
 
 ## Status
 
 Closed: the specification and interface, the reference model and testbench (ten runs), the RTL
 of every unit (the register arrays recoded as packed arrays so that the sign-off's RTL reader
 passes), the constraints for both modes, the flow to GDS with scan, bit slices, the clock tree,
-routing and the ECO stage, the power grid (M8 and M9 widened, `runs/ir_grid.rst`), the hand-off
-views with their read-back, and the project's own checks, all of which pass on `route-2-eco`.
+routing and the ECO stage, the power grid (M8 and M9 widened, `runs/ir_grid.rst`), and the
+hand-off views with their read-back. One `make signoff` has run from a clean checkout to the end
+(`route-4`). The clock-pin slew at typical, open in release 1.0, passes (25.3 ps). Hold at FF is
+at least 11.1 ps in both modes. The ECO routes only its own nets (10 and 8 in its two rounds) and
+no longer reroutes clock nets.
 
-Open:
+Open (`signoff/pending` is empty: it was emptied for the release run, and the rows of what
+failed are added once the rerun below has read them):
 
-- Release 1.0 read SIGNOFF FAIL on the clock-pin slew at typical, 61.5 ps against 60 ps on one
-  pin. The cause is found and fixed in the flow (above); the clean run that measures the fix is
-  not finished, so `signoff/pending` is empty and the check is open until that run reads it.
-- The rewritten ECO converged on the trial database (`eco-trial-2`, `runs/route_4.rst`); it has
-  not yet run inside a clean `make signoff`, and its second round (buffering what the sessions of
-  their own still read under 10 ps) has run only without the router.
-- No single `make signoff` has run from a clean checkout to the end.
+- Port skew at SS and TT (clocks check): the tree's serial splits imbalance its branches. The
+  next tree, clones of the wide nets' drivers and serial splits on the chains alone, is
+  described in `runs/route_4.rst`; it has not been built.
+- The SDC's 60 ps clock-path limit at SS: four buffer inputs of one gated root net at 60.6 to
+  64.0 ps (`clock_slew_slow`). The same tree change addresses it (judged at global routing
+  only).
+- DRC, LVS and routing of `route-4` failed on the ECO's lost patches; the fix (a220535) is
+  measured by `route-4-eco2` on the same build, not by a clean run.
 - The bit-slice flops are held FIRM through timing repair, so repair cannot resize them.
 - Two mutants survive (a clock-gate enable of the result store and one term of the codebook's
   take). The conditions that keep them harmless are checked in every bench run by
   `scripts/check_survivors.sh`, which the mutant draw cannot run (`doc/test_plan.rst`).
 - No hand-off view has been loaded into a chip-level run.
 
-Rebuild cost: `make signoff` took 1 h 59 min to its stop in the ECO at 8 threads, and the ECO,
-views and sign-off steps 1 h 52 min more, 83 minutes of it in the ECO's two routing passes. The
-memory peak is 24.4 GB, in detailed routing, so two routing runs cannot share a 48 GB machine.
+Rebuild cost: `make signoff` of `route-4` took 2 h 35 min at 8 threads: 1 h 17 min to the final
+report (56 minutes of it in detailed routing), 58 minutes in the ECO (two rounds of about 25
+minutes of routing each, most of it the router's two passes over the whole die), and 20 minutes
+for the views and the sign-off steps. The memory peak is 26.6 GB, in the ECO's router, so two
+routing runs cannot share a 48 GB machine.
 
 RTL freeze: the RTL was frozen at commit 525c7ac. The register arrays were recoded afterwards
 for the sign-off's RTL reader (`runs/rtl_arrays.rst`). The frozen outline comes from 6,611 um2 of
