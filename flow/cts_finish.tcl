@@ -114,18 +114,220 @@ foreach entry $::sram_clock_pins {
 }
 detailed_placement
 
-# Split the tree's long nets with BUFx12 cells, so that the tree meets the SDC's clock-path
-# transition limit at SS. The builder's upper nets each drive up to 15 buffers across a
-# 64 x 29 um region of the H-tree, and the wire's resistance sets the slew at their far loads
-# (129 ps at SS on estimated wires), as it does on the ports' nets to the root buffers and
-# along the balance chains. Wires of 40 um at most, on estimated parasitics, bring every pin
-# of the tree under 52 ps at SS. The repair may use BUFx12 alone, as the builder does.
-estimate_parasitics -placement
-set_dont_use {BUF* INV* HB*}
-unset_dont_use BUFx12_ASAP7_75t_L
-repair_clock_nets -max_wire_length 40
-unset_dont_use {BUF* INV* HB*}
-set_dont_use $::env(DONT_USE_CELLS)
+# Share the load of each wide net of the upper tree among clones of its driver. The builder's
+# upper nets each drive up to 15 buffers across a 64 x 29 um region of the H-tree, and the
+# wire's resistance sets the slew at their far loads (129 ps at SS on estimated wires). The
+# loads are split in two along the longer side until each group spans 30 um at most; a clone
+# beside the driver, fed from the driver's own input, takes each group but the nearest, so no
+# branch gains a level. A group whose middle lies over 45 um from the driver gets one BUFx12
+# midway, the one level that such a wire needs. Buffers in series wherever a wire passed
+# 40 um, as repair_clock_nets put them, added up to four levels to some branches and none to
+# others, which spread the registers' clock arrivals over 177 ps at SS in route-4 and moved
+# the port registers up to 66 ps off the mean.
+proc clock_pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc points_extent {points} {
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+# Split a list of {iterm x y} loads in two along its longer side, until each group spans at
+# most the given half-perimeter or has fewer than four loads
+proc split_loads {loads span} {
+    set points {}
+    foreach load $loads {
+        lappend points [lrange $load 1 2]
+    }
+    lassign [points_extent $points] dx dy
+    if {$dx + $dy <= $span || [llength $loads] < 4} {
+        return [list $loads]
+    }
+    set index [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [split_loads [lrange $sorted $half end] $span]]
+}
+# The middle of a group of {iterm x y} loads
+proc group_middle {group} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+# Move a group of loads of a net behind a BUFx12 at the given point
+proc repeat_group {net group x y} {
+    set block [ord::get_db_block]
+    set number [incr ::repeaters]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
+        clkrepeat_$number]
+    set repeater_net [odb::dbNet_create $block clknet_repeat_$number]
+    $repeater_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $repeater_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeater_net
+    foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $repeater_net
+    }
+    $repeater setLocation [expr {$x - 1000}] [expr {$y - 300}]
+    $repeater setPlacementStatus PLACED
+}
+set ::repeaters 0
+set far_span [expr {45 * $dbu}]
+set clone_span [expr {30 * $dbu}]
+set cloned_nets 0
+set clones 0
+set wide_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend loads [concat $iterm [clock_pin_point $iterm]]
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        }
+    }
+    if {!$buffers || [llength $loads] < 6} {
+        continue
+    }
+    set points [list [clock_pin_point $driver]]
+    foreach load $loads {
+        lappend points [lrange $load 1 2]
+    }
+    lassign [points_extent $points] dx dy
+    if {$dx + $dy > $clone_span} {
+        lappend wide_nets $net
+    }
+}
+foreach net $wide_nets {
+    set driver [$net getFirstOutput]
+    set driver_inst [$driver getInst]
+    set input_net [[$driver_inst findITerm A] getNet]
+    lassign [clock_pin_point $driver] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [concat $iterm [clock_pin_point $iterm]]
+        }
+    }
+    set groups [split_loads $loads $clone_span]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    # The driver keeps the group nearest to it
+    set nearest 0
+    set nearest_distance -1
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+        set distance 0
+        foreach load [lindex $groups $i] {
+            lassign $load iterm x y
+            incr distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        }
+        set distance [expr {$distance / [llength [lindex $groups $i]]}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+            set nearest $i
+            set nearest_distance $distance
+        }
+    }
+    lassign [$driver_inst getLocation] x y
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+        set group [lindex $groups $i]
+        lassign [group_middle $group] middle_x middle_y
+        set far [expr {abs($middle_x - $driver_x) + abs($middle_y - $driver_y) > $far_span}]
+        if {$i == $nearest} {
+            if {$far} {
+                repeat_group $net $group [expr {($driver_x + $middle_x) / 2}] \
+                    [expr {($driver_y + $middle_y) / 2}]
+            }
+            continue
+        }
+        incr clones
+        set clone [odb::dbInst_create $block [$driver_inst getMaster] clkclone_$clones]
+        set clone_net [odb::dbNet_create $block clknet_clone_$clones]
+        $clone_net setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $clone_net setNonDefaultRule [$net getNonDefaultRule]
+        }
+        [$clone findITerm A] connect $input_net
+        [$clone findITerm Y] connect $clone_net
+        foreach load [lindex $groups $i] {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        if {$far} {
+            repeat_group $clone_net $group [expr {($driver_x + $middle_x) / 2}] \
+                [expr {($driver_y + $middle_y) / 2}]
+        }
+    }
+    incr cloned_nets
+    puts "[$net getName]: [llength $loads] loads in [llength $groups] groups, driver [$driver_inst getName]"
+}
+puts "Wide nets of the upper tree shared with clones: $cloned_nets nets, $clones clones,\
+    $::repeaters repeaters for groups over [expr {$far_span / $dbu}] um from their driver"
+
+# Give each clock port a BUFx12 beside its pin, and each load of the port's net a BUFx12 of
+# its own: midway to it where it lies over 45 um from the port, beside it where nearer, so
+# that every branch gains the same two levels. The core_clk pin lies on the north edge,
+# 103 um from the root buffer, and drove it with the SoC's driver (141 ps at SS on estimated
+# wires).
+foreach port {core_clk ctrl_clk} {
+    set net [[$block findBTerm $port] getNet]
+    set box [[$block findBTerm $port] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads {}
+    set widest 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [concat $iterm [clock_pin_point $iterm]]
+            lappend loads $load
+            set widest [expr {max($widest, abs([lindex $load 1] - $port_x) + abs([lindex $load 2] - $port_y))}]
+        }
+    }
+    if {$widest <= $far_span} {
+        puts "$port: loads within [expr {$far_span / $dbu}] um of the pin"
+        continue
+    }
+    set first $::repeaters
+    repeat_group $net $loads [expr {$port_x + 1000}] [expr {min($port_y, [[$block getCoreArea] yMax] - 3000)}]
+    set port_net [[[$block findInst clkrepeat_$::repeaters] findITerm Y] getNet]
+    foreach load $loads {
+        lassign $load iterm x y
+        if {abs($x - $port_x) + abs($y - $port_y) > $far_span} {
+            repeat_group $port_net [list $load] [expr {($x + $port_x) / 2}] [expr {($y + $port_y) / 2}]
+        } else {
+            repeat_group $port_net [list $load] $x $y
+        }
+    }
+    puts "$port: [expr {$::repeaters - $first}] buffers on the port's net, widest load [expr {$widest / $dbu}] um"
+}
 detailed_placement
 
 # Reorder the scan chains by clock leaf
