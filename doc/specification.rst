@@ -369,12 +369,18 @@ margin. The limit comes from the tree's cells in the SS Liberty, with a 20 ps in
 * The wire adds where it is long. M5 has 19 ohm/um, so a net of 130 um with 20 fF on it puts
   about as much again on its far loads as the buffer does. The tree builder's upper nets each drive
   up to 15 buffers across a 64 x 29 um region of the H-tree, and reached 129 ps at SS at their far
-  loads on estimated wires. ``flow/cts_finish.tcl`` therefore splits every net of the tree to 40 um
-  of wire at most, with BUFx12 cells, which brings every pin of the tree under 52 ps at SS on the
-  same estimate.
+  loads on estimated wires; the core_clk port's net, 103 um from the pin on the north edge to the
+  root buffer, reached 141 ps. ``flow/cts_finish.tcl`` therefore splits each upper net's loads
+  into groups of 30 um at most and drives each group from a clone of the net's driver, placed
+  beside it and fed from its input, so no load changes level. A group whose middle lies over
+  45 um from the driver gets one BUFx12 midway. Each clock port's net gets a BUFx12 at the pin
+  and one for each of its loads, midway to a load over 45 um away and beside a nearer one, so
+  that every branch gains the same two levels. On the placement of commit 774d6ef (trial
+  ``cts-clone-repeat``) every pin of the tree was under 44.2 ps at SS on the placement estimate
+  and under 47.4 ps on global routing's.
 * At typical the same cells are 0.68 times as slow (BUFx12 into 46 fF: 38 ps against 56), so a
-  leaf that meets 60 ps at SS stays near 40 ps at typical, however its wire is routed within the
-  40 um between buffers.
+  leaf that meets 60 ps at SS stays near 40 ps at typical, however its wire is routed within a
+  group of 30 um.
 * Routing can lengthen a net well past the estimate. In ``route-4`` the root net of the gated
   subtree ``u_corner_turn_reader.g_buffer[12].entry_clk``, a BUFx12 driving eight BUFx12 over
   31 x 12 um, was routed to 116 um against 83 um for the spanning tree of its pins, and its far
@@ -382,17 +388,14 @@ margin. The limit comes from the tree's cells in the SS Liberty, with a 20 ps in
   typical. No register clock pin came near: 31.9 ps at SS, 25.3 ps at typical. Global routing's
   estimate had read those four pins at 78 to 81 ps, so it, and not the placement estimate, is
   where the tree's slew is to be judged before routing.
-* The serial splits cost balance. ``repair_clock_nets`` put BUFx12 cells in series on 20 nets of
-  the upper tree, so the branches below them gained up to four levels, and in ``route-4`` the
-  skew among flip-flops rose from 104 to 177 ps at SS and the port registers spread beyond
-  sign-off's 5% of the period. Sharing a wide net's load between its driver and clones of it
-  beside the driver keeps every load at its level: on the placement of ``route-4`` (trial
-  ``cts-clone-only``, clones alone) the skew was 113 ps against 174 ps for the tree of ``route-4``
-  on the same estimate, and the tree step's hold buffers 2,405 against 3,041. Clones alone
-  leave 19 pins over the limit on that estimate: the ports' nets to the root buffers and the
-  balance chains, which lie in front of all their sinks alike, so that a serial split there costs
-  no balance, and the nets that feed the SRAM clock buffers and the macro tree. That tree, clones
-  on wide nets and serial splits on chains, has not been built yet.
+* Splits in series cost balance. In release 1.1's first tree, ``repair_clock_nets
+  -max_wire_length 40`` put BUFx12 cells in series on 20 nets of the upper tree, so the branches
+  below them gained up to four levels, and in ``route-4`` the skew among flip-flops rose from 104
+  to 177 ps at SS and the port registers spread beyond sign-off's 5% of the period (65.7 ps
+  against 45.5 ps). The clones keep every load at its level, and the repeaters sit where a wire
+  needs one whatever the balance: in ``cts-clone-repeat`` the skew among flip-flops was 103.9 ps
+  at SS on the placement estimate, where the tree of ``route-4`` read 173.7 ps, and the tree
+  step added 2,550 hold buffers against 3,041.
 
 The tree builder also left two registers on one of its upper nets, which drives leaf buffers
 across a branch of the tree. One of them, ``u_codebook.memory_enable[1]``, saw that net's far-end

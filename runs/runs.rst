@@ -37,6 +37,10 @@ eco-trial-2          ECO               2                                    +11.
 route-4              GDS, sign-off     2       54,265  +24.6      0         +11.1  0         21k  7,311 (cells), 55.6%
 cts-clone            global route      2       58,146  +10.1      0         +13.3  0              tree slew 47.4 ps (grt est.)
 cts-clone-only       clock tree        2                                                          skew 113 ps, 2,405 hold buf.
+route-4-eco2         ECO, cut off      2                                                          machine replaced, no figure
+route-5              GDS, stopped      2                                                          stopped in detailed routing
+cts-clone-wide       clock tree        2                                                          skew 108.7 ps, 14 pins > 60 ps
+cts-clone-repeat     global route      2       53,574  +10.2      0         +13.6  0              skew 103.9 ps, tree 47.4 ps
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -55,4 +59,7 @@ Records:
 * :doc:`route_4`: the cause of the clock-pin slew, the tree's changes, the hold that routing
   takes back, the rewritten ECO and the clean run of release 1.1 (``final-6727200``,
   ``cts-leaf-buffer``, ``cts-split-40``, ``grt-margin-14``, ``eco-trial-1``, ``eco-trial-2``,
-  ``route-4``, ``route-4-eco2``, ``cts-clone``, ``cts-clone-only``).
+  ``route-4``, ``cts-clone``, ``cts-clone-only``).
+* :doc:`route_6`: the clock tree without serial splits, the runs that left no result and the
+  clean run of release 1.1 (``route-4-eco2``, ``route-5``, ``cts-clone-wide``,
+  ``cts-clone-repeat``, ``route-6``).

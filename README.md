@@ -25,8 +25,10 @@ where its cause lies (`runs/route_4.rst`):
   at 61.5 ps at typical, already had that slew on the final database before the ECO
   (`final-6727200`). The tree builder had hung two registers on an upper net of the tree, 140 um
   of wire that drives leaf buffers across a branch. `flow/cts_finish.tcl` now gives each such
-  register a BUFx12 of its own and splits every net of the tree to 40 um of wire with BUFx12
-  cells, and both modes' SDCs limit the clock path's transition to 60 ps (derived in the
+  register a BUFx12 of its own, shares each wide upper net's loads with clones of its driver,
+  and puts one BUFx12 midway on groups over 45 um from their driver and on the clock ports'
+  nets (commit 60166b0; the first tree of release 1.1 split every net to 40 um in series, which
+  cost port skew in `route-4`), and both modes' SDCs limit the clock path's transition to 60 ps (derived in the
   specification's clock slew section). `scripts/check_clock_slew.tcl` measures every pin of the
   clock network at SS, typical and FF in both modes, and `make signoff` fails on any over the
   limit.
@@ -45,8 +47,8 @@ SIGNOFF FAIL: 23 checks passed; routing, drc, lvs and clocks failed.
 
 - Routing, DRC and LVS failed on the ECO alone: it wrote its database after
   `extract_parasitics`, which drops the router's patches, so all 85,893 patches were lost.
-  Commit a220535 extracts in a separate session; `route-4-eco2` ran that ECO, the views and the
-  sign-off steps again on the same build (see below).
+  Commit a220535 extracts in a separate session. Its rerun on the same build (`route-4-eco2`)
+  was cut off when its machine was replaced and left no figure.
 - Clocks failed on port skew, 65.7 ps at SS against 45.5 ps (5% of the period): the tree's
   serial splits added up to four levels to some branches, and skew among the flip-flops rose from
   104 to 177 ps. The clock-pin slew, which release 1.0 failed, passed at 25.3 ps.
@@ -104,14 +106,16 @@ no longer reroutes clock nets.
 Open (`signoff/pending` is empty: it was emptied for the release run, and the rows of what
 failed are added once the rerun below has read them):
 
-- Port skew at SS and TT (clocks check): the tree's serial splits imbalance its branches. The
-  next tree, clones of the wide nets' drivers and serial splits on the chains alone, is
-  described in `runs/route_4.rst`; it has not been built.
+- Port skew at SS and TT (clocks check): the tree's serial splits imbalanced its branches.
+  Commit 60166b0 replaces them with clones of the wide nets' drivers and repeaters on far groups
+  and the port nets alone (`runs/route_6.rst`): skew among flip-flops 103.9 ps against 173.7 ps
+  on the placement estimate, judged at global routing only so far.
 - The SDC's 60 ps clock-path limit at SS: four buffer inputs of one gated root net at 60.6 to
   64.0 ps (`clock_slew_slow`). The same tree change addresses it (judged at global routing
   only).
-- DRC, LVS and routing of `route-4` failed on the ECO's lost patches; the fix (a220535) is
-  measured by `route-4-eco2` on the same build, not by a clean run.
+- DRC, LVS and routing of `route-4` failed on the ECO's lost patches; the fix (a220535) has not
+  yet been measured: `route-4-eco2` left no figure, and the clean run `route-6` of commit
+  60166b0, which carries it and the new tree (`runs/route_6.rst`), is running.
 - The bit-slice flops are held FIRM through timing repair, so repair cannot resize them.
 - Two mutants survive (a clock-gate enable of the result store and one term of the codebook's
   take). The conditions that keep them harmless are checked in every bench run by
