@@ -387,7 +387,9 @@ margin. The limit comes from the tree's cells in the SS Liberty, with a 20 ps in
   loads read 64.0 ps at SS, over the limit at four pins (60.6 to 64.0 ps), though 58.9 ps at
   typical. No register clock pin came near: 31.9 ps at SS, 25.3 ps at typical. Global routing's
   estimate had read those four pins at 78 to 81 ps, so it, and not the placement estimate, is
-  where the tree's slew is to be judged before routing.
+  where the tree's slew is to be judged before routing. On the routed layout of ``route-6``, with
+  the tree below, every pin of the tree reads 42.6 ps at most at SS, 33.2 ps at typical and
+  31.6 ps at FF, and the register clock pins 24.0 ps at typical.
 * Splits in series cost balance. In release 1.1's first tree, ``repair_clock_nets
   -max_wire_length 40`` put BUFx12 cells in series on 20 nets of the upper tree, so the branches
   below them gained up to four levels, and in ``route-4`` the skew among flip-flops rose from 104

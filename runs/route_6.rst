@@ -60,3 +60,102 @@ overflow, 378,809 um of estimated wire, 834 hold buffers (1,043 in ``route-4``),
 hold +13.6 ps at FF. On global routing's estimate ``scripts/check_clock_slew.tcl`` read every pin
 under 60 ps at SS and typical (worst ``clkclone_25/A``, 47.4 ps, at SS), and with
 ``CLOCK_SLEW_LIMIT=40`` it failed as it must, on 41 pins over 40 ps.
+
+The clean run (route-6)
+-----------------------
+
+``make signoff`` of commit 60166b0 from a clean clone, build/ an empty link under /var/cache,
+HOME empty, 8 threads, no other router on the machine and nothing edited in the clone while it
+ran. It ended with exit status 0 after 3 h 6 min 26 s, with a memory peak of 25.1 GB (the ECO's
+router). Stage times from the stage stamps and the flow's logs:
+
+==================  ==========  ==========  ===============================================
+Stage               Time        Peak        Result
+==================  ==========  ==========  ===============================================
+synthesis           1:11        0.7 GB      48,308 cells
+floorplan           1:54        0.7 GB
+placement           7:04        1.4 GB
+clock tree          2:45        1.5 GB      47 nets cloned (69 clones), 13 repeaters, 3 on
+                                            each port's net; 2,550 and 23 hold buffers
+global route        8:36        2.1 GB      no overflow, 378,809 um, 834 hold buffers
+detailed route      1:09:29     23.3 GB     7 iterations: 11,464, 1,340, 699, 12, 1, 1, 0
+fill, final report  4:06        2.3 GB      setup +34.5 ps at SS, TNS 0
+ECO                 1:11:49     24.5 GB     2 rounds, 29 cells, 0 router markers
+views               1:52                    SS and FF views, 32 read-back checks passed
+sign-off steps      17:22                   SIGNOFF PASS, 14 of 14 steps passed
+==================  ==========  ==========  ===============================================
+
+The ECO's first round added 23 hold buffers and one slew buffer, moved no other cell, and routed
+their 48 nets: pin access 3 min 5 s, iteration 0 18 min 16 s (65 markers), iteration 1 18 min
+38 s (1), iteration 2 1 min 49 s (1), then none. It counted wires changed on the 48 routed nets
+and 4 others, and 0 markers at the end. Timed in sessions of their own, hold at FF was 11.0 ps in
+func and 9.5 ps in shift, so the second round buffered the five shift-mode endpoints under 10 ps
+(``u_control.codebook_write_data[4,5,14,15]`` and ``u_control.s_axil_rvalid``, inputs from the
+AXI4-Lite ports at 9.5 to 9.8 ps) and routed their 10 nets: pin access 3 min 42 s and one
+iteration of 15 min 50 s to no marker, no other net's wire changed. Its sessions then read hold
+at FF of 11.0 ps in func and 10.0 ps in shift. Each round's routing costs the router's passes
+over the whole die, about 18 minutes each at 8 threads, however few the nets: that, not the
+nets, is the ECO's time.
+
+Sign-off of route-6
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run --record`` read SIGNOFF PASS, 27 passed; not applicable: lock (the clone has no
+lock folder beside it), frozen, antenna, rebuilt, levels, faults, record. ``runs/signoff.csv``
+holds its figures. ``signoff run --release`` on the same build then read SIGNOFF PASS, 28
+passed (the record compared, 18 of 18).
+
+==============================  =====================  =========================================
+Item                            route-6                Limit, remark
+==============================  =====================  =========================================
+setup, func, SS / TT / FF       +34.5 / +173.9 /       slack >= 0; TNS 0
+                                +229.4 ps
+setup, shift, SS                +2.21 ns
+hold, func, SS / TT / FF        +30.3 / +17.8 /        slack >= 0; the flow repairs to 10 ps
+                                +10.7 ps
+hold, shift, SS / TT / FF       +30.3 / +17.8 /        slack >= 0; FF at ``s_axil_wdata[7]`` to
+                                +9.7 ps                ``u_control.codebook_write_data[7]``
+clock-pin slew at TT            24.0 ps                60 ps
+port skew, func, SS / TT / FF   22.9 / 16.8 / 13.5 ps  45.5 ps, 0 of 161 port registers over
+port skew, ctrl_clk, SS         17.0 ps                90.9 ps
+clock insertion, SS             306.3 / 312.0 ps       core_clk / ctrl_clk mean
+skew among flip-flops, SS       92.4 ps                176.7 ps in ``route-4``
+IR drop                         1.50% VDD, 1.26% VSS   3%
+power, sustained workload       75.0 mW                58.9 mW of it in the SRAMs
+placed cells, utilization       53,593, 55.5%
+wire                            299,219 um
+router markers, DRC, LVS        0, 0, clean
+==============================  =====================  =========================================
+
+Hold at FF in shift is 9.7 ps at sign-off, 0.3 ps under the 10 ps that the flow repairs to, on an
+input from the AXI4-Lite port ``s_axil_wdata[7]``. The ECO's own session read that mode at
+10.0 ps after its second round and did not list this endpoint; the two tools' readings of the
+port paths of ``ctrl_clk`` differ by a few tenths of a ps, as in ``route-4`` (11.3 ps in the
+ECO's session, 11.1 ps at sign-off). The margin left is positive at every corner.
+
+The project's own steps: 14 passed. The reset, latency and survivor simulations, the scan shift
+through all 8 chains, the clock slew at SS, typical and FF, the clock-tree reports at SS and FF,
+bit slices (2,112 flops at 0.000 um), the M7 reservation, the codebook transfer (1,024 paths) and
+the cell mix (SLVT 0.72% of 53,593 cells, utilization 55.5%) passed.
+
+Clock slew on the routed layout, worst pin of each kind, functional mode
+(``scripts/check_clock_slew.tcl``; shift reads the same):
+
+=====================  ===============  ===============  ===============
+Pins                   SS               TT               FF
+=====================  ===============  ===============  ===============
+register clock pins    30.5             24.0             21.1
+clock gate inputs      37.0             30.8             28.2
+clock gate outputs     42.6             29.1             22.4
+tree buffer inputs     42.6             29.5             28.2
+SRAM clock pins        28.2             20.2             16.1
+SRAM buffer inputs     37.8             33.2             31.6
+=====================  ===============  ===============  ===============
+
+Run on the same ``6_eco.odb`` with ``CLOCK_SLEW_LIMIT=40``, below the measured worst of 42.6 ps,
+the step failed as it must: 3 pins over 40 ps in each mode at SS.
+
+The clock tree at SS (``scripts/report_clock_tree.tcl`` on ``6_eco.odb``): core_clk's
+flip-flops at 267.5 to 359.9 ps, mean 306.3 ps, 8 to 11 levels from the port; the ungated ones
+within 41.8 ps; ctrl_clk's at 295.0 to 316.8 ps. At FF: core_clk 161.6 to 217.3 ps (mean
+186.1), skew among all flip-flops 55.8 ps.

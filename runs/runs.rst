@@ -41,6 +41,7 @@ route-4-eco2         ECO, cut off      2                                        
 route-5              GDS, stopped      2                                                          stopped in detailed routing
 cts-clone-wide       clock tree        2                                                          skew 108.7 ps, 14 pins > 60 ps
 cts-clone-repeat     global route      2       53,574  +10.2      0         +13.6  0              skew 103.9 ps, tree 47.4 ps
+route-6              GDS, sign-off     2       53,593  +34.5      0         +9.7   0         0    7,268 (cells), 55.5%, PASS
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:

@@ -10,16 +10,23 @@ receive channels (eight virtual channels), and the SoC carries eight of them.
 
 <img src="doc/images/routed.png" alt="Routed block" width="560">
 
-The picture shows the routed block of run `route-4` (west on the left, supply nets hidden).
+The picture shows the routed block of run `route-6` (west on the left, supply nets hidden).
 Flip-flops are coloured by unit: lanes green, phasor rotator yellow, result store cyan,
 corner-turn writer magenta, reader red, codebook dark green, control purple, frame control blue.
 Other logic is grey. The codebook SRAMs sit against the north edge and the corner-turn banks in
 two rows in the east, with the bank data registers in the channels between facing banks.
 
-## Release 1.1 (not signed off)
+## Release 1.1: SIGNOFF PASS
+
+Release 1.1 is commit 60166b0. Its run `route-6` is one uninterrupted `make signoff` of that
+commit from a clean clone (build/ an empty link under /var/cache, HOME empty, 8 threads, no other
+router on the machine): 3 h 6 min, 25.1 GB peak, exit status 0. `signoff run --record` read
+SIGNOFF PASS (27 passed, the rest not applicable), `signoff run --release` on the same build
+read SIGNOFF PASS (28 passed), and the project's own 14 steps passed. `signoff/pending` is
+empty. The record is `runs/route_6.rst`; the figures are in `runs/signoff.csv`.
 
 Release 1.1 changes the clock tree, the global route step's margins and the post-route ECO, each
-where its cause lies (`runs/route_4.rst`):
+where its cause lies (`runs/route_4.rst`, `runs/route_6.rst`):
 
 - The one clock pin over sign-off's slew limit in release 1.0, `u_codebook.memory_enable[1]/CLK`
   at 61.5 ps at typical, already had that slew on the final database before the ECO
@@ -27,105 +34,88 @@ where its cause lies (`runs/route_4.rst`):
   of wire that drives leaf buffers across a branch. `flow/cts_finish.tcl` now gives each such
   register a BUFx12 of its own, shares each wide upper net's loads with clones of its driver,
   and puts one BUFx12 midway on groups over 45 um from their driver and on the clock ports'
-  nets (commit 60166b0; the first tree of release 1.1 split every net to 40 um in series, which
-  cost port skew in `route-4`), and both modes' SDCs limit the clock path's transition to 60 ps (derived in the
+  nets. Both modes' SDCs limit the clock path's transition to 60 ps (derived in the
   specification's clock slew section). `scripts/check_clock_slew.tcl` measures every pin of the
   clock network at SS, typical and FF in both modes, and `make signoff` fails on any over the
-  limit.
+  limit; on `route-6` the worst pin reads 42.6 ps at SS, and the step fails with the limit set
+  to 40 ps.
+- The first tree of release 1.1 split every net to 40 um in series (`route-4`): that met the
+  slew but added up to four levels to some branches, and port skew failed at 65.7 ps against
+  45.5 ps. The clones add no level, so skew among the flip-flops fell from 177 ps to 92 ps at SS
+  and port skew to 22.9 ps.
 - The ECO no longer reroutes clock nets. It holds the clock network, resizes no register, routes
   only the nets of its own cells with the flow's router settings, fails on any router marker,
-  counts the nets whose wires changed, and times each mode after routing in a session of its
-  own. The tree's non-default rules keep the LEF's spacing on M1 and M2, where the router leaves
-  every clock pin's access at that spacing; read back from the database those accesses were the
-  696 markers of release 1.0's ECO.
+  counts the nets whose wires changed, times each mode after routing in a session of its own,
+  and writes its database before extracting it in a separate session (in `route-4` the
+  extraction in the same session dropped all 85,893 router patches). The tree's non-default
+  rules keep the LEF's spacing on M1 and M2, where the router leaves every clock pin's access at
+  that spacing; read back from the database those accesses were the 696 markers of release
+  1.0's ECO.
 - The global route step repairs hold to 14 ps and slew with 10% of margin
-  (`flow/grt_prepare.tcl`), from the hold that detailed routing took back on `final-6727200`.
-
-`route-4` is one uninterrupted `make signoff` of commit e3eb430 from a clean clone (build/ an
-empty link, HOME empty, 8 threads, no other router running): 2 h 35 min, 26.6 GB peak. It read
-SIGNOFF FAIL: 23 checks passed; routing, drc, lvs and clocks failed.
-
-- Routing, DRC and LVS failed on the ECO alone: it wrote its database after
-  `extract_parasitics`, which drops the router's patches, so all 85,893 patches were lost.
-  Commit a220535 extracts in a separate session. Its rerun on the same build (`route-4-eco2`)
-  was cut off when its machine was replaced and left no figure.
-- Clocks failed on port skew, 65.7 ps at SS against 45.5 ps (5% of the period): the tree's
-  serial splits added up to four levels to some branches, and skew among the flip-flops rose from
-  104 to 177 ps. The clock-pin slew, which release 1.0 failed, passed at 25.3 ps.
-- The project's clock slew step failed at SS on four buffer inputs of one gated root net, 60.6
-  to 64.0 ps against the SDC's 60 ps (register clock pins 31.9 ps). Typical and FF passed.
-
-`signoff run --release` was not run on `route-4`: with checks failing it cannot pass.
+  (`flow/grt_prepare.tcl`), from the hold that detailed routing took back on `final-6727200`, so
+  the flow's own detailed routing routes nearly all of the hold repair and the ECO adds 29 cells.
 
 ## Targets
 
-Every figure below comes from `route-4` (`runs/route_4.rst`, `runs/signoff.csv`), made by the
-flow and RTL of commit e3eb430. Slack, drop and power are estimates where they rest on the
+Every figure below comes from `route-6` (`runs/route_6.rst`, `runs/signoff.csv`), made by the
+flow and RTL of commit 60166b0. Slack, drop and power are estimates where they rest on the
 typical-only SRAM models: the SRAM arcs are timed through a 10% derate, and the drop and power
 carry the specification's SRAM power on top of Liberty's (58.9 mW in the SRAMs, where the
 specification gives 28 mW).
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
-| Setup at SS with OCV, func | slack >= 0 | +24.6 ps | yes |
-| Setup, shift | slack >= 0 | +2.19 ns at SS | yes |
-| Hold at SS | slack >= 0 | +27.2 ps func, +31.0 ps shift | yes |
-| Hold at FF | slack >= 0, 10 ps aimed at | +11.4 ps func, +11.1 ps shift | yes |
-| Clock-pin slew at TT | <= 60 ps | 25.3 ps | yes |
-| Clock-path transition, SDC | <= 60 ps at every corner | 64.0 ps at SS on 4 tree buffer inputs; 58.9 ps at TT | no |
-| Port registers' clock within 5% of the period of the mean | 45.5 ps | 65.7 ps at SS, 49.3 ps at TT | no |
+| Setup at SS with OCV, func | slack >= 0 | +34.5 ps, TNS 0 | yes |
+| Setup, shift | slack >= 0 | +2.21 ns at SS | yes |
+| Hold at SS | slack >= 0 | +30.3 ps func, +30.3 ps shift | yes |
+| Hold at FF | slack >= 0, 10 ps aimed at | +10.7 ps func, +9.7 ps shift | yes (shift 0.3 ps under the aim) |
+| Clock-pin slew at TT | <= 60 ps | 24.0 ps | yes |
+| Clock-path transition, SDC | <= 60 ps at every corner | 42.6 ps at SS, 33.2 ps at TT, 31.6 ps at FF (every tree pin) | yes |
+| Port registers' clock within 5% of the period of the mean | 45.5 ps | 22.9 ps at SS, 16.8 ps at TT, 13.5 ps at FF | yes |
 | Electrical (slew, capacitance, port buffers) | Liberty and SDC limits | pass | yes |
-| Static IR drop | <= 3% per rail | 1.52% | yes |
-| SLVT share | <= 25% of cells | 0.69% of 54,265 cells (`check_cells.tcl`) | yes |
+| Static IR drop | <= 3% per rail | 1.50% VDD, 1.26% VSS | yes |
+| SLVT share | <= 25% of cells | 0.72% of 53,593 cells (`check_cells.tcl`) | yes |
 | Decode latency | <= 28 cycles | 19 cycles (`check_latency.sh`, RTL assertion) | yes |
 | Codebook word to all lanes in one cycle, buffers only | structure | 1,024 paths, buffers and inverters only | yes |
 | Bit slices within 2 um of their slots after routing | 2 um | 0.000 um over 2,112 flops, held FIRM through repair | yes |
 | M7 reservation | no metal on tracks 0, 3, 6 ... | none (`check_m7.tcl`) | yes |
 | Throughput | 16 cycles per bin | 16.0, and 16.0 with the sink at half rate | yes |
 | Scan shift through every chain | all 8 chains | pass (`check_scan.sh`) | yes |
-| DRC, LVS, routing | clean | failed: the ECO's lost patches (fixed in a220535) | no |
+| DRC, LVS, routing | clean | clean, 0 router markers | yes |
 | Die area | 30,576 to 30,577 um2 | 30,576.5 um2 (221.184 x 138.24 um) | yes |
-| Placed cells | about 50,000 | 54,265 after the tree, repair and ECO | |
-| Utilization | 52% at the start | 55.6% after routing | |
+| Placed cells | about 50,000 | 53,593 after the tree, repair and ECO | |
+| Utilization | 52% at the start | 55.5% after routing | |
 
-Other figures of the same run: 74.9 mW on the sustained workload, clock insertion 353 ps mean
-(core_clk) and 363 ps (ctrl_clk) at SS, skew 177 ps, 301,519 um of signal wire. Coverage is 100%
-of lines and branches, and mutants are caught at 29 of 30 and 19 of 20.
+Other figures of the same run: 75.0 mW on the sustained workload, clock insertion 306 ps mean
+(core_clk) and 312 ps (ctrl_clk) at SS, skew among flip-flops 92 ps, 299,219 um of signal wire.
+Coverage is 100% of lines and branches, and mutants are caught at 29 of 30 and 19 of 20.
 
 ## Status
 
 Closed: the specification and interface, the reference model and testbench (ten runs), the RTL
 of every unit (the register arrays recoded as packed arrays so that the sign-off's RTL reader
 passes), the constraints for both modes, the flow to GDS with scan, bit slices, the clock tree,
-routing and the ECO stage, the power grid (M8 and M9 widened, `runs/ir_grid.rst`), and the
-hand-off views with their read-back. One `make signoff` has run from a clean checkout to the end
-(`route-4`). The clock-pin slew at typical, open in release 1.0, passes (25.3 ps). Hold at FF is
-at least 11.1 ps in both modes. The ECO routes only its own nets (10 and 8 in its two rounds) and
-no longer reroutes clock nets.
+routing and the ECO stage, the power grid (M8 and M9 widened, `runs/ir_grid.rst`), the hand-off
+views with their read-back, and the block's sign-off: SIGNOFF PASS and `signoff run --release`
+PASS on `route-6`, one clean `make signoff` of commit 60166b0.
 
-Open (`signoff/pending` is empty: it was emptied for the release run, and the rows of what
-failed are added once the rerun below has read them):
+Open:
 
-- Port skew at SS and TT (clocks check): the tree's serial splits imbalanced its branches.
-  Commit 60166b0 replaces them with clones of the wide nets' drivers and repeaters on far groups
-  and the port nets alone (`runs/route_6.rst`): skew among flip-flops 103.9 ps against 173.7 ps
-  on the placement estimate, judged at global routing only so far.
-- The SDC's 60 ps clock-path limit at SS: four buffer inputs of one gated root net at 60.6 to
-  64.0 ps (`clock_slew_slow`). The same tree change addresses it (judged at global routing
-  only).
-- DRC, LVS and routing of `route-4` failed on the ECO's lost patches; the fix (a220535) has not
-  yet been measured: `route-4-eco2` left no figure, and the clean run `route-6` of commit
-  60166b0, which carries it and the new tree (`runs/route_6.rst`), is running.
+- Hold at FF in shift mode is 9.7 ps at sign-off on `s_axil_wdata[7]`, 0.3 ps under the 10 ps
+  that the flow repairs to; the ECO's own session read 10.0 ps (`runs/route_6.rst`).
+- The ECO took 1 h 12 min in two rounds for 29 cells: each round's detailed routing makes the
+  router's passes over the whole die, about 18 minutes each at 8 threads, however few the nets.
+  A second round was needed because sessions of their own read five shift-mode inputs at 9.5 to
+  9.8 ps after the first.
 - The bit-slice flops are held FIRM through timing repair, so repair cannot resize them.
 - Two mutants survive (a clock-gate enable of the result store and one term of the codebook's
   take). The conditions that keep them harmless are checked in every bench run by
   `scripts/check_survivors.sh`, which the mutant draw cannot run (`doc/test_plan.rst`).
 - No hand-off view has been loaded into a chip-level run.
 
-Rebuild cost: `make signoff` of `route-4` took 2 h 35 min at 8 threads: 1 h 17 min to the final
-report (56 minutes of it in detailed routing), 58 minutes in the ECO (two rounds of about 25
-minutes of routing each, most of it the router's two passes over the whole die), and 20 minutes
-for the views and the sign-off steps. The memory peak is 26.6 GB, in the ECO's router, so two
+Rebuild cost: `make signoff` of `route-6` took 3 h 6 min at 8 threads: 1 h 35 min to the final
+report (1 h 9 min of it in detailed routing), 1 h 12 min in the ECO, 2 minutes for the views and
+17 minutes for the sign-off steps. The memory peak is 25.1 GB, in the ECO's router, so two
 routing runs cannot share a 48 GB machine.
 
 RTL freeze: the RTL was frozen at commit 525c7ac. The register arrays were recoded afterwards
