@@ -1,13 +1,4 @@
-# The clock network of the block, walked from the clock ports in the database
-#
-# clock_network returns a list of pins, each {pin kind direction clock}, where pin is
-# instance/terminal as odb names it and kind is buffer, sram_buffer, gate, dummy_load, flop or
-# sram.
-# Buffers and clock gates pass the clock on; a flip-flop's or an SRAM's clock pin ends it, and
-# so does the input of a dummy load (a clkload cell that the tree builder adds for balance,
-# whose output is left open).
-# The nets that it visits are left in the array ::clock_net_of (net name -> clock). It stops
-# with an error on a pin that is none of these kinds.
+# Clock network walk
 
 proc clock_cell_kind {inst} {
     set name [$inst getName]
@@ -16,6 +7,7 @@ proc clock_cell_kind {inst} {
     if {[$master isBlock]} {
         return sram
     } elseif {[string match clkload* $name]} {
+        # The tree builder adds these cells for balance and leaves their outputs open
         return dummy_load
     } elseif {[string match ICG* $master_name]} {
         return gate
@@ -29,6 +21,8 @@ proc clock_cell_kind {inst} {
     return other
 }
 
+# Walk the network from the clock ports. Return {pin kind direction clock} for every pin, and
+# leave each net's clock in ::clock_net_of.
 proc clock_network {block clocks} {
     array unset ::clock_net_of
     set pins {}

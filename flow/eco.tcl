@@ -1,15 +1,4 @@
 # Post-route ECO
-#
-# Repairs slew and hold on the routed database with its extracted parasitics, then places and
-# routes the changed cells alone. The clock network (its nets, buffers and gates) is held and
-# no register can be resized, so no clock net is rerouted and the tree keeps the wires that
-# detailed routing gave it. The router starts from the flow's wires, with the flow's routing
-# layers, iteration settings and thread count, and routes the nets of the changed cells.
-#
-# The stage fails on any router marker left at its end. It counts the nets whose wires
-# changed and the cells that moved, and times hold at every corner in both modes on a new
-# extraction. While hold at any corner is under the flow's margin (HOLD_SLACK_MARGIN), it
-# repairs again from that extraction, three rounds at most.
 
 set results $::env(RESULTS_DIR)
 set corners {slow typical fast}
@@ -42,10 +31,10 @@ foreach corner $corners {
 # Routing layers as the flow's global routing sets them
 source $::env(FASTROUTE_TCL)
 
-# Hold the clock network: its nets, buffers, clock gates and dummy loads. The registers are
-# not held, since the repair may buffer in front of them, but no register can be resized:
-# every scan flip-flop (SDF*) is on the flow's list of cells not to use, and so are the other
-# flip-flop masters here (DFF*).
+# Hold the clock network: its nets, buffers, clock gates and dummy loads. This keeps every clock
+# net on the wires that detailed routing gave it. The registers are not held, since the repair
+# may buffer in front of them, but no register can be resized: every scan flip-flop (SDF*) is on
+# the flow's list of cells not to use, and so are the other flip-flop masters here (DFF*).
 set_dont_use {DFF*}
 source $::env(CLOCK_NETWORK_TCL)
 set clock_pins [clock_network $block {core_clk ctrl_clk}]

@@ -1,10 +1,5 @@
 # Scan chain reorder by clock leaf
 
-# Reorder each chain once the clock tree is built, so that consecutive flops hang on the same
-# leaf of the tree wherever possible. A shift path is a flop's output straight into its
-# neighbour's scan input, so any skew between the two clock pins goes unopposed into its
-# hold check, and at stitching the leaves are not yet known. Chains keep their flops and
-# their ports. Only the order within a chain changes.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -81,7 +76,9 @@ proc cell_middle {inst} {
 }
 
 # Order flops from a start point, staying on one clock leaf until it is used up and then
-# moving to the nearest flop of any leaf
+# moving to the nearest flop of any leaf. A shift path is a flop's output straight into its
+# neighbour's scan input, so any skew between the two clock pins goes unopposed into its hold
+# check. The leaves are known only once the tree is built, which is why this runs after it.
 proc leaf_order {flops x y} {
     set remaining {}
     foreach inst $flops {

@@ -1,12 +1,10 @@
-# The shapes of a net's routed wire, as odb's wire decoder gives them
-#
-# wire_shapes returns a list of {segment LAYER X1 Y1 X2 Y2}, {via NAME X Y} and
-# {patch LAYER X Y} (a patch's place only), in database units, in the order of the wire's
-# encoding. A net without a wire gives an empty list.
+# Routed wire shapes
 
 # One decoder serves every wire; it is never freed
 set wire_decoder [odb::new_dbWireDecoder]
 
+# Decode a net's wire into {segment LAYER X1 Y1 X2 Y2}, {via NAME X Y} and {patch LAYER X Y}
+# entries in database units, in the wire's order. A net without a wire gives an empty list.
 proc wire_shapes {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {

@@ -1,12 +1,4 @@
 # Clock slew check
-#
-# Measures the transition at every pin of the clock network on the routed layout: the ports'
-# nets, each buffer and clock gate of the tree with its input and output, the SRAM clock
-# buffers, and the clock pins of the flip-flops and SRAMs. One corner a session, both modes.
-# The limit is the clock-path transition limit of each mode's SDC; CLOCK_SLEW_LIMIT replaces
-# it (in ps) to see the check fail. SPEF=placement or SPEF=global_route
-# estimates the wires from placement or global routing instead. Fails on any pin over the limit, on a pin without a slew,
-# and on a network that is not made of buffers and gates alone.
 
 source [file normalize [file dirname [info script]]/common.tcl]
 

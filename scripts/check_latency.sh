@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Decode latency measured in Icarus, bound 28 core cycles
+# Decode latency in Icarus
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

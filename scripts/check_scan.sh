@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Scan shift simulation in Icarus
-# usage: check_scan.sh [ODB]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

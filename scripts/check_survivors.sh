@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Survivor checks bound into the RTL bench
-# usage: check_survivors.sh [OUT_DIR [RTL_DIR]]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,7 +21,7 @@ module ICGx1_ASAP7_75t_L(input logic CLK, input logic ENA, input logic SE, outpu
 endmodule
 MODEL
 
-# Take the RTL and bench lists from design.json, reading the RTL from RTL_DIR
+# Take the RTL and bench lists from design.json, reading the RTL from the folder given
 rtl_files=$(python3 -c "
 import json, os, sys
 design = json.load(open('design.json'))

@@ -1,9 +1,4 @@
-# Hold slack lost between global routing and the routed layout
-#
-# Times hold at FF in one mode (HOLD_MODE func or shift) on the globally routed database
-# (GRT_ODB, parasitics estimated from global routing, as the flow's repair sees them) and on
-# the routed one (ODB with its SPEF), and prints, for each endpoint under LIMIT ps (default 30)
-# in either, both slacks. Ends with the distribution of the loss.
+# Hold takeback report
 
 source [file normalize [file dirname [info script]]/common.tcl]
 
@@ -33,6 +28,7 @@ proc hold_ends {limit} {
     return $ends
 }
 
+# Time the globally routed database as the flow's repair sees it
 set ::clock_tree_built 1
 read_db $grt_odb
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Icarus build of the RTL with one testbench
-# usage: icarus_build.sh OUT_DIR TOP TESTBENCH_FILE
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,7 +1,6 @@
 # Layout picture
 
 # Show the block with each unit in its own colour and the supply nets hidden.
-# usage: QT_QPA_PLATFORM=offscreen ODB=... IMAGE=....png openroad -exit scripts/layout_picture.tcl
 proc draw_picture {} {
     gui::clear_highlights -1
     gui::fit

@@ -1,10 +1,4 @@
-# Routed nets in detail
-#
-# For each net named in NETS (space separated) or, with CLOCK_NETS=1, each net of the clock
-# network: its driver and load count, its routed length by layer against the rectilinear
-# minimum spanning tree of its pins (a bound within 1.5 times of the Steiner length), the
-# non-default rule, and the worst slew at its loads at the corner NET_CORNER (slow, typical or
-# fast), read from SPEF (default: the database's name with .spef). Prints a tab-separated table.
+# Routed net report
 
 source [file normalize [file dirname [info script]]/common.tcl]
 source [file normalize [file dirname [info script]]/../flow/wires.tcl]

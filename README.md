@@ -134,11 +134,21 @@ with the ASAP7 platform of the flow.
 | `make ci` | the test command: `signoff run signoff/mimo_decoder.toml --only lock,design,bench,coverage,mutants`, the reset, latency and survivor simulations, and `make ci-flow`; it ends with the count of steps that passed and failed |
 | `make ci-flow` | synthesis through global placement, the flow's constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | the flow through detailed placement, with a timing report |
-| `make eco` | the post-route ECO, writing `6_eco.odb` and `6_eco.gds` |
+| `make eco` | the post-route ECO, writing `6_eco.odb` and `6_eco.gds`. It repairs again, three rounds at most, while hold at any corner in either mode is under the flow's `HOLD_SLACK_MARGIN` |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC, bit-slice script), read back by `scripts/check_views.tcl` |
 | `make signoff` | every stage from a clean build to GDS, the ECO and the views, then `make signoff-checks` |
 | `make signoff-checks` | `signoff run --record` and the project's own checks on the database that the stages left, the clock slew at every clock pin at SS, typical and FF among them |
-| `make picture` | the layout picture of the final database, `doc/images/routed.png` |
+| `make picture` | the layout picture of the final database, `doc/images/routed.png`, drawn by `scripts/layout_picture.tcl` from `ODB` into `IMAGE` (without a display it needs `QT_QPA_PLATFORM=offscreen`) |
+| `scripts/check_scan.sh [ODB]` | the scan shift simulation through every chain of `ODB` (the final database unless given) with the chain list beside it. It needs `FLOW_HOME` |
+| `scripts/check_survivors.sh [OUT_DIR [RTL_DIR]]` | every bench run in Verilator with the survivor checks bound in, on the RTL in `RTL_DIR` (`rtl` unless given), writing to `OUT_DIR` (`build/check_survivors` unless given). It needs `FLOW_HOME` |
+| `scripts/icarus_build.sh OUT_DIR TOP TESTBENCH_FILE` | compiles the RTL that `design.json` lists with one testbench in Icarus, for `check_reset.sh` and `check_latency.sh` |
+| `scripts/check_clock_slew.tcl` | the slew at every pin of the clock network (port nets, tree buffers and gates, SRAM clock buffers, flip-flop and SRAM clock pins) in both modes at `CLOCK_CORNER` (slow, typical or fast), on `ODB` and `SPEF`. It fails on a pin over the SDC's clock-path limit or without a slew, and on a cell in the network other than a buffer or clock gate. `CLOCK_SLEW_LIMIT` (ps) replaces the limit, and `SPEF=placement` or `SPEF=global_route` estimates the wires instead |
+| `scripts/report_nets.tcl` | a tab-separated table of the nets in `NETS` (space separated), or of every clock net with `CLOCK_NETS=1`: driver, loads, non-default rule, routed length by layer against the rectilinear spanning tree of the pins, and the worst load slew at `NET_CORNER` (slow unless set), on `ODB` and `SPEF` |
+| `scripts/hold_takeback.tcl` | hold at FF in `HOLD_MODE` (func unless set) on the globally routed `GRT_ODB` and on the routed `ODB` with `SPEF`, for every endpoint under `LIMIT` ps (30 unless set), with the distribution of the slack lost in routing |
+
+The last three scripts take their Liberty files from the flow's settings, so you run them through
+the flow as `make signoff-checks` does, with `run RUN_SCRIPT=` and their variables on the flow's
+command line. `SPEF` is the database's name with `.spef` unless you set it.
 
 `.ci/run` installs what is missing and calls `make ci`.
 
