@@ -64,3 +64,5 @@ Records:
 * :doc:`route_6`: the clock tree without serial splits, the runs that left no result and the
   clean run of release 1.1 (``route-4-eco2``, ``route-5``, ``cts-clone-wide``,
   ``cts-clone-repeat``, ``route-6``).
+* :doc:`tree_diagnosis`: the hold buffers and the clock skew of ``route-6``, by stage, path
+  kind, clock branch and clock gate.

@@ -36,3 +36,47 @@ proc routed_inputs {} {
     }
     return [list $odb [setting SPEF "[file rootname $odb].spef"]]
 }
+
+# A table in reStructuredText under its title, the first column left aligned
+proc format_table {title header rows} {
+    set widths {}
+    foreach column [lindex $header 0] {
+        lappend widths [string length $column]
+    }
+    foreach row [concat $header $rows] {
+        set index 0
+        foreach cell $row {
+            lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+            incr index
+        }
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines [list "" $title "" $rule]
+    foreach row $header {
+        lappend lines [format_row $widths $row]
+    }
+    lappend lines $rule
+    foreach row $rows {
+        lappend lines [format_row $widths $row]
+    }
+    lappend lines $rule
+    return [join $lines \n]
+}
+
+# Print a line at a time, since the tool's logger can garble a long string
+proc print_table {title header rows} {
+    foreach line [split [format_table $title $header $rows] \n] {
+        puts $line
+    }
+}
+
+proc format_row {widths row} {
+    set cells {}
+    set index 0
+    foreach cell $row {
+        set width [lindex $widths $index]
+        lappend cells [format [expr {$index == 0 ? "%-${width}s" : "%${width}s"}] $cell]
+        incr index
+    }
+    return [string trimright [join $cells "  "]]
+}

@@ -247,45 +247,6 @@ proc summary {group} {
         [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
 }
 
-# Print a table in reStructuredText, the first column left aligned
-proc print_table {title header rows} {
-    set widths {}
-    foreach column [lindex $header 0] {
-        lappend widths [string length $column]
-    }
-    foreach row [concat $header $rows] {
-        set index 0
-        foreach cell $row {
-            lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
-            incr index
-        }
-    }
-    set rule [join [lmap width $widths {string repeat = $width}] "  "]
-    puts ""
-    puts $title
-    puts ""
-    puts $rule
-    foreach row $header {
-        puts [format_row $widths $row]
-    }
-    puts $rule
-    foreach row $rows {
-        puts [format_row $widths $row]
-    }
-    puts $rule
-}
-
-proc format_row {widths row} {
-    set cells {}
-    set index 0
-    foreach cell $row {
-        set width [lindex $widths $index]
-        lappend cells [format [expr {$index == 0 ? "%-${width}s" : "%${width}s"}] $cell]
-        incr index
-    }
-    return [string trimright [join $cells "  "]]
-}
-
 # Report the groups
 set order [concat {flops "flops core_clk" "flops ctrl_clk" "flops core_clk ungated" "flops core_clk gated"} \
     [lsort [lsearch -all -inline -regexp [dict keys $sinks] {^flops \S+ (?!gated|ungated)}]] \
@@ -551,6 +512,142 @@ if {$prefix ne ""} {
     }
     print_table "Pins fed by $prefix* cells, by the groups of their worst hold path, $corner corner" \
         {{Groups Pins "Mean skew" "Skew over 5 ps"}} [lsort -index 1 -integer -decreasing $summary_rows]
+}
+
+# Account for the skew by clock gate: its flops, its place in the tree and the cells on the
+# way from the port to it and below it
+if {[setting CLOCK_GATE_TABLE] ne ""} {
+    proc added_kind {name} {
+        if {[string match delaybuf_* $name]} {
+            return balance
+        } elseif {[string match clkclone_* $name]} {
+            return clone
+        } elseif {[string match clkrepeat_* $name]} {
+            return repeater
+        } elseif {[regexp {^clkbuf_} $name] && ![regexp {^clkbuf_(\d+_|leaf_)} $name]
+                && ![string match *_u_macro $name]} {
+            return register
+        }
+        return ""
+    }
+
+    proc added_counts {cells} {
+        set counts [dict create balance 0 clone 0 repeater 0 register 0]
+        foreach cell $cells {
+            set kind [added_kind [$cell getName]]
+            if {$kind ne ""} {
+                dict incr counts $kind
+            }
+        }
+        return [join [dict values $counts] /]
+    }
+
+    # Sum a routed wire's segments. The decoder's codes are PATH, JUNCTION, SHORT and VWIRE
+    # (0 to 3), which start a path, POINT and POINT_EXT (4, 5), and END_DECODE (12).
+    proc wire_length {wire} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set length 0
+        set last ""
+        while {[set opcode [$decoder next]] != 12} {
+            if {$opcode == 4 || $opcode == 5} {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {$last ne ""} {
+                    incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + \
+                        abs([lindex $point 1] - [lindex $last 1])}]
+                }
+                set last $point
+            } elseif {$opcode <= 3} {
+                set last ""
+            }
+        }
+        return $length
+    }
+
+    proc net_load {pin} {
+        sta::redirect_string_begin
+        report_net [get_full_name [get_nets -of_objects $pin]]
+        set text [sta::redirect_string_end]
+        if {![regexp {Total capacitance: *([0-9.]+)-?([0-9.]*)} $text - low high]} {
+            fail "report_net gave no capacitance on [get_full_name $pin]"
+        }
+        set capacitance [expr {$high eq "" ? $low : $high}]
+        return $capacitance
+    }
+
+    set rows {}
+    foreach group [lsearch -all -inline [dict keys $sinks] "domain *"] {
+        set entries [dict get $sinks $group]
+        set name [string range $group 7 end]
+        set above {}
+        set below [dict create]
+        set xs {}
+        set ys {}
+        set levels {}
+        foreach entry $entries {
+            set path [trace_pin [get_pins [lindex $entry 0]]]
+            set index 0
+            for {set i 1} {$i < [llength $path]} {incr i} {
+                if {[string map {\\ {}} [[lindex $path $i] getName]] eq $name} {
+                    set index $i
+                    set gate [lindex $path $i]
+                }
+            }
+            set above [lrange $path 1 [expr {$index - 1}]]
+            foreach cell [lrange $path [expr {$index + 1}] end] {
+                dict set below $cell 1
+            }
+            lappend levels [expr {[llength $path] - 1 - $index}]
+            lassign [[[sta::sta_to_db_pin [get_pins [lindex $entry 0]]] getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set center_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set center_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        set diameter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set levels [lsort -integer $levels]
+        lassign [summary $group] clocks count min mean max spread
+
+        # The gate's own figures, where there is one
+        set gate_arrival -
+        set gate_delay -
+        set gate_load -
+        set offset -
+        set tree_nets {}
+        if {$index > 0} {
+            set input [arrival [get_pins $name/CLK]]
+            set gate_arrival [format %.1f $input]
+            set gate_delay [format %.1f [expr {[arrival [get_pins $name/GCLK]] - $input}]]
+            set output_net [[$gate findITerm GCLK] getNet]
+            set gate_load [format "%s/%d" [net_load [get_pins $name/GCLK]] \
+                [expr {[llength [$output_net getITerms]] - 1}]]
+            lappend tree_nets $output_net
+            lassign [$gate getLocation] x y
+            set offset [um [expr {abs($x - $center_x) + abs($y - $center_y)}]]
+        }
+        foreach cell [dict keys $below] {
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend tree_nets [$iterm getNet]
+                }
+            }
+        }
+        set wire 0
+        foreach net [lsort -unique $tree_nets] {
+            if {[$net getWire] ne "NULL"} {
+                incr wire [wire_length [$net getWire]]
+            }
+        }
+        lappend rows [list [regsub {\.u_icg$} $name {}] $clocks $count [format %.1f $mean] \
+            [format %.1f $spread] [expr {$index > 0 ? [llength $above] : "-"}] \
+            [lindex $levels 0]-[lindex $levels end] $gate_arrival $gate_delay $gate_load \
+            [um $wire] [um $diameter] $offset [added_counts $above] [added_counts [dict keys $below]]]
+    }
+    print_table "Clock arrival by gate, $corner corner (ps, fF, um). Cells added on the way:\
+        balance/clone/repeater/register buffer." \
+        {{Gate Clock Flops Mean Spread Above Below "CLK arrival" "ICG delay" "Load/fanout" "Tree wire"
+          Diameter "Gate offset" "Added above" "Added below"}} [lsort -real -index 3 $rows]
 }
 
 puts ""
