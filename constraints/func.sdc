@@ -11,7 +11,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Clock-path transition limit. The specification's clocking section derives it from the tree's
-# BUFx12 cells, the clock gates' ICGx1 drive and the leaf wire length; the tree meets it at SS.
+# BUFx12 cells, the leaf drivers' drive and the leaf wire length. The tree meets it at SS.
 set_max_transition -clock_path 60 [all_clocks]
 
 set_clock_uncertainty -setup 27 [all_clocks]

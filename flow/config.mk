@@ -65,14 +65,17 @@ export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_DIR)/scan_swap.tcl)
 export PRE_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/bit_slices.tcl)
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 
-# Clock tree. The SRAM clock pins leave the tree while it is built, and timing repair runs
-# in the closing hook once the port delays have been read against the built tree.
+# Clock tree. The preparing hook gates every leaf, groups the leaf drivers and starts each
+# clock at a trunk, and the builder balances the trunk's net alone. The SRAM clock pins leave
+# the tree while it is built, and timing repair runs in the closing hook once the port delays
+# have been read against the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 export SCAN_REORDER_TCL = $(FLOW_DIR)/scan_reorder.tcl
 export CLOCK_NETWORK_TCL = $(FLOW_DIR)/clock_network.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS = -clk_nets {clknet_trunk_core_clk clknet_trunk_ctrl_clk} \
+    -sink_clustering_enable \
     -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5

@@ -22,59 +22,130 @@ foreach rule [$block getNonDefaultRules] {
 }
 puts "Non-default rules: spacing on M1 and M2 set to the LEF's in $relaxed layer rules"
 
-# Give each register that the tree builder left on a net of the upper tree, one that also
-# drives tree buffers, a BUFx12 of its own beside its clock pin. Such a register saw the slew
-# at the far end of a net that spans a whole branch of the tree (84 ps at SS on estimated
-# wires, against 57 ps at the worst leaf), and arrived a level early. The nearest leaf buffer
-# can lie 50 um away, so a new leaf of its own keeps the other leaves as they are.
-set leaf_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set buffered_registers 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set registers {}
-    set buffers 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+# Route the builder's nets and the SRAM feeds at double width and spacing from M4 up. The
+# builder's lowest nets each drive up to 15 group buffers across about 40 x 40 um, and an SRAM
+# feed runs up to 110 um. Their far pins read up to 86 ps of slew on global routing's estimate
+# at SS (trial cts-t12), most of it from M5's resistance.
+create_ndr -name clock_wide -spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064} \
+    -width {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+proc widen_tree_nets {} {
+    set widened 0
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
             continue
         }
-        set master_name [[[$iterm getInst] getMaster] getName]
-        if {[regexp {^(SDF|DFF)} $master_name]} {
-            lappend registers $iterm
-        } elseif {[regexp {^BUF} $master_name]} {
-            incr buffers
+        set name [[$driver getInst] getName]
+        if {[regexp {^clk(buf|feed)_} $name] &&
+                [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            assign_ndr -ndr clock_wide -net [$net getName]
+            incr widened
         }
     }
-    if {!$buffers} {
-        continue
+    return $widened
+}
+
+# Clock port at the root of a clock net
+proc clock_port_of {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set input [[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]]
+        set net [$input getNet]
     }
-    foreach iterm $registers {
-        set register [$iterm getInst]
-        set name [string map {\\ {} [ {} ] {} . _ $ _} [$register getName]]
-        set buffer [odb::dbInst_create $block $leaf_buffer_master clkbuf_$name]
-        set leaf [odb::dbNet_create $block clknet_$name]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $leaf
-        $iterm disconnect
-        $iterm connect $leaf
-        lassign [$register getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr buffered_registers
-        puts "[$register getName] clocked through clkbuf_$name from [$net getName]"
+    return ""
+}
+
+# Leaf drivers, as {inst input output}
+proc leaf_drivers {} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend drivers [list $inst CLK GCLK]
+        } elseif {[string match clkleaf_* [$inst getName]]} {
+            lappend drivers [list $inst A Y]
+        }
+    }
+    return $drivers
+}
+
+# Cells from a net up to its clock port
+proc tree_depth {net} {
+    set depth 0
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        incr depth
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $depth
+}
+
+# Give each leaf driver that the builder left a level short of its clock's other leaf drivers
+# a BUFx12 of its own beside it. With the builder's own clustering, it hung two of them on an
+# upper net of the tree, where they arrived about 40 ps before the rest.
+set deepest [dict create]
+set depths {}
+foreach entry [leaf_drivers] {
+    lassign $entry inst input
+    set net [[$inst findITerm $input] getNet]
+    set clock [clock_port_of $net]
+    set depth [tree_depth $net]
+    lappend depths [list $inst $input $clock $depth]
+    if {![dict exists $deepest $clock] || $depth > [dict get $deepest $clock]} {
+        dict set deepest $clock $depth
     }
 }
-puts "Registers on the upper tree given a clock buffer of their own: $buffered_registers"
+set filled 0
+foreach entry $depths {
+    lassign $entry inst input clock depth
+    if {$depth >= [dict get $deepest $clock]} {
+        continue
+    }
+    incr filled
+    set pin [$inst findITerm $input]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
+        clkbuf_level_$filled]
+    set net [odb::dbNet_create $block clknet_level_$filled]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$pin getNet]
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "[$inst getName] on $clock was [expr {[dict get $deepest $clock] - $depth}] level short,\
+        given clkbuf_level_$filled"
+}
+puts "Leaf drivers given a level of their own: $filled"
 
-# Clock each SRAM from the net one level above the nearest leaf of the clock-gate tree,
-# through a buffer of its own beside the clock pin. The SRAM inputs need 50 ps of hold, so an
-# SRAM clocked with its flops needs about one hold buffer on each input. On the leaf itself
-# the banks came out only 41 ps ahead of the mean flop at SS (26 ps at FF) and still took a
-# hold buffer on most inputs. One level up adds a buffer's delay of margin. The read paths
-# keep their hold from the SRAM's 218 ps from clock to output. The buffer keeps the wire, up
-# to 60 um long, off the clock pin's slew.
+# Clock each SRAM through two BUFx12, one beside the tree buffer that feeds it and one beside
+# its clock pin, from the net four levels above the nearest leaf driver. The SRAM is then clocked
+# about two buffer delays ahead of the flops around it. The SRAM inputs need 50 ps of hold, and
+# with the SRAMs two levels above the leaf drivers they still took a hold buffer on most inputs
+# (lead 30 ps at FF). A single buffer at the pin put up to 105 um of wire on an upper net of the
+# tree, whose far pins then read 118 ps of slew on global routing's estimate at SS. The read
+# paths keep their hold from the SRAM's 218 ps from clock to output.
+set feeders {}
+foreach entry [leaf_drivers] {
+    lassign $entry inst input
+    set net [[$inst findITerm $input] getNet]
+    for {set level 0} {$level < 4} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$level == 4} {
+        lappend feeders [$driver getInst]
+    }
+}
+set feeders [lsort -unique $feeders]
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name clock_net
@@ -84,250 +155,43 @@ foreach entry $::sram_clock_pins {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set nearest ""
     set nearest_distance 0
-    foreach net [$block getNets] {
-        if {![string match "clknet_leaf_*_$clock_net" [$net getName]]} {
+    foreach feeder $feeders {
+        set feed [[$feeder findITerm A] getNet]
+        if {[clock_port_of $feed] ne $clock_net} {
             continue
         }
-        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        lassign [$feeder getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $net
+            set nearest $feed
             set nearest_distance $distance
+            set feed_x $x
+            set feed_y $y
         }
     }
     if {$nearest eq ""} {
-        error "no clock gate leaf of $clock_net for $inst_name"
+        error "no tree net of $clock_net for $inst_name"
     }
-    set leaf_buffer [[$nearest getFirstOutput] getInst]
-    set nearest [[$leaf_buffer findITerm A] getNet]
     set name [string map {\\ {} [ {} ] {} . _} $inst_name]
+    set feed_buffer [odb::dbInst_create $block $clock_buffer clkfeed_$name]
+    set feed_net [odb::dbNet_create $block clknet_feed_$name]
     set buffer [odb::dbInst_create $block $clock_buffer clkbuf_$name]
     set net [odb::dbNet_create $block clknet_$name]
+    $feed_net setSigType CLOCK
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $nearest
+    [$feed_buffer findITerm A] connect $nearest
+    [$feed_buffer findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
     [$buffer findITerm Y] connect $net
     $pin connect $net
+    $feed_buffer setLocation $feed_x $feed_y
+    $feed_buffer setPlacementStatus PLACED
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     puts [format "%s clk buffered from %s, %.1f um away" $inst_name [$nearest getName] \
         [expr {$nearest_distance / double($dbu)}]]
 }
-detailed_placement
-
-# Share the load of each wide net of the upper tree among clones of its driver. The builder's
-# upper nets each drive up to 15 buffers across a 64 x 29 um region of the H-tree, and the
-# wire's resistance sets the slew at their far loads (129 ps at SS on estimated wires). The
-# loads are split in two along the longer side until each group spans 30 um at most; a clone
-# beside the driver, fed from the driver's own input, takes each group but the nearest, so no
-# branch gains a level. A group whose middle lies over 45 um from the driver gets one BUFx12
-# midway, the one level that such a wire needs. Buffers in series wherever a wire passed
-# 40 um, as repair_clock_nets put them, added up to four levels to some branches and none to
-# others, which spread the registers' clock arrivals over 177 ps at SS in route-4 and moved
-# the port registers up to 66 ps off the mean.
-proc clock_pin_point {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc points_extent {points} {
-    set xs {}
-    set ys {}
-    foreach point $points {
-        lappend xs [lindex $point 0]
-        lappend ys [lindex $point 1]
-    }
-    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-# Split a list of {iterm x y} loads in two along its longer side, until each group spans at
-# most the given half-perimeter or has fewer than four loads
-proc split_loads {loads span} {
-    set points {}
-    foreach load $loads {
-        lappend points [lrange $load 1 2]
-    }
-    lassign [points_extent $points] dx dy
-    if {$dx + $dy <= $span || [llength $loads] < 4} {
-        return [list $loads]
-    }
-    set index [expr {$dx >= $dy ? 1 : 2}]
-    set sorted [lsort -integer -index $index $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span] \
-        [split_loads [lrange $sorted $half end] $span]]
-}
-# The middle of a group of {iterm x y} loads
-proc group_middle {group} {
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-    }
-    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-}
-# Move a group of loads of a net behind a BUFx12 at the given point
-proc repeat_group {net group x y} {
-    set block [ord::get_db_block]
-    set number [incr ::repeaters]
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
-        clkrepeat_$number]
-    set repeater_net [odb::dbNet_create $block clknet_repeat_$number]
-    $repeater_net setSigType CLOCK
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $repeater_net setNonDefaultRule [$net getNonDefaultRule]
-    }
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $repeater_net
-    foreach load $group {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $repeater_net
-    }
-    $repeater setLocation [expr {$x - 1000}] [expr {$y - 300}]
-    $repeater setPlacementStatus PLACED
-}
-set ::repeaters 0
-set far_span [expr {45 * $dbu}]
-set clone_span [expr {30 * $dbu}]
-set cloned_nets 0
-set clones 0
-set wide_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    set loads {}
-    set buffers 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        lappend loads [concat $iterm [clock_pin_point $iterm]]
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            incr buffers
-        }
-    }
-    if {!$buffers || [llength $loads] < 6} {
-        continue
-    }
-    set points [list [clock_pin_point $driver]]
-    foreach load $loads {
-        lappend points [lrange $load 1 2]
-    }
-    lassign [points_extent $points] dx dy
-    if {$dx + $dy > $clone_span} {
-        lappend wide_nets $net
-    }
-}
-foreach net $wide_nets {
-    set driver [$net getFirstOutput]
-    set driver_inst [$driver getInst]
-    set input_net [[$driver_inst findITerm A] getNet]
-    lassign [clock_pin_point $driver] driver_x driver_y
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [concat $iterm [clock_pin_point $iterm]]
-        }
-    }
-    set groups [split_loads $loads $clone_span]
-    if {[llength $groups] < 2} {
-        continue
-    }
-    # The driver keeps the group nearest to it
-    set nearest 0
-    set nearest_distance -1
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-        set distance 0
-        foreach load [lindex $groups $i] {
-            lassign $load iterm x y
-            incr distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        }
-        set distance [expr {$distance / [llength [lindex $groups $i]]}]
-        if {$nearest_distance < 0 || $distance < $nearest_distance} {
-            set nearest $i
-            set nearest_distance $distance
-        }
-    }
-    lassign [$driver_inst getLocation] x y
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-        set group [lindex $groups $i]
-        lassign [group_middle $group] middle_x middle_y
-        set far [expr {abs($middle_x - $driver_x) + abs($middle_y - $driver_y) > $far_span}]
-        if {$i == $nearest} {
-            if {$far} {
-                repeat_group $net $group [expr {($driver_x + $middle_x) / 2}] \
-                    [expr {($driver_y + $middle_y) / 2}]
-            }
-            continue
-        }
-        incr clones
-        set clone [odb::dbInst_create $block [$driver_inst getMaster] clkclone_$clones]
-        set clone_net [odb::dbNet_create $block clknet_clone_$clones]
-        $clone_net setSigType CLOCK
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $clone_net setNonDefaultRule [$net getNonDefaultRule]
-        }
-        [$clone findITerm A] connect $input_net
-        [$clone findITerm Y] connect $clone_net
-        foreach load [lindex $groups $i] {
-            set iterm [lindex $load 0]
-            $iterm disconnect
-            $iterm connect $clone_net
-        }
-        $clone setLocation $x $y
-        $clone setPlacementStatus PLACED
-        if {$far} {
-            repeat_group $clone_net $group [expr {($driver_x + $middle_x) / 2}] \
-                [expr {($driver_y + $middle_y) / 2}]
-        }
-    }
-    incr cloned_nets
-    puts "[$net getName]: [llength $loads] loads in [llength $groups] groups, driver [$driver_inst getName]"
-}
-puts "Wide nets of the upper tree shared with clones: $cloned_nets nets, $clones clones,\
-    $::repeaters repeaters for groups over [expr {$far_span / $dbu}] um from their driver"
-
-# Give each clock port a BUFx12 beside its pin, and each load of the port's net a BUFx12 of
-# its own: midway to it where it lies over 45 um from the port, beside it where nearer, so
-# that every branch gains the same two levels. The core_clk pin lies on the north edge,
-# 103 um from the root buffer, and drove it with the SoC's driver (141 ps at SS on estimated
-# wires).
-foreach port {core_clk ctrl_clk} {
-    set net [[$block findBTerm $port] getNet]
-    set box [[$block findBTerm $port] getBBox]
-    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set loads {}
-    set widest 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set load [concat $iterm [clock_pin_point $iterm]]
-            lappend loads $load
-            set widest [expr {max($widest, abs([lindex $load 1] - $port_x) + abs([lindex $load 2] - $port_y))}]
-        }
-    }
-    if {$widest <= $far_span} {
-        puts "$port: loads within [expr {$far_span / $dbu}] um of the pin"
-        continue
-    }
-    set first $::repeaters
-    repeat_group $net $loads [expr {$port_x + 1000}] [expr {min($port_y, [[$block getCoreArea] yMax] - 3000)}]
-    set port_net [[[$block findInst clkrepeat_$::repeaters] findITerm Y] getNet]
-    foreach load $loads {
-        lassign $load iterm x y
-        if {abs($x - $port_x) + abs($y - $port_y) > $far_span} {
-            repeat_group $port_net [list $load] [expr {($x + $port_x) / 2}] [expr {($y + $port_y) / 2}]
-        } else {
-            repeat_group $port_net [list $load] $x $y
-        }
-    }
-    puts "$port: [expr {$::repeaters - $first}] buffers on the port's net, widest load [expr {$widest / $dbu}] um"
-}
+puts "Tree nets at double width: [widen_tree_nets]"
 detailed_placement
 
 # Reorder the scan chains by clock leaf
@@ -342,6 +206,83 @@ read_sdc $::env(TREE_SDC_FILE)
 # functional period it would only draw buffers onto the enable tree. Time its hold alone.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
+
+# Balance the two levels above the leaf drivers by size. The builder's nets at these levels
+# span a branch each, and their far loads arrived up to 30 ps after the near ones. Each pass
+# moves every buffer over 3 ps off its clock's median one step along the ladder below, about
+# 5 ps at its load, first on the upper level and then on the lower.
+set ladder {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Leaf driver output arrivals at SS, grouped by the buffer a given number of levels above
+proc arrivals_by_driver {levels} {
+    set groups [dict create]
+    foreach entry [leaf_drivers] {
+        lassign $entry inst input output
+        set arrival [get_property [get_pins [$inst getName]/$output] arrival_max_rise]
+        set net [[$inst findITerm $input] getNet]
+        set driver ""
+        for {set level 0} {$level < $levels} {incr level} {
+            set term [$net getFirstOutput]
+            if {$term eq "NULL" || ![string match BUF* [[[$term getInst] getMaster] getName]]} {
+                set driver ""
+                break
+            }
+            set driver [$term getInst]
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$driver ne "" && ![string match clktrunk_* [$driver getName]] &&
+                ![string match clkpin_* [$driver getName]]} {
+            dict lappend groups $driver $arrival
+        }
+    }
+    return $groups
+}
+
+foreach levels {2 1} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set groups [arrivals_by_driver $levels]
+        set means [dict create]
+        set by_clock [dict create]
+        dict for {driver values} $groups {
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            dict set means $driver $mean
+            dict lappend by_clock [clock_port_of [[$driver findITerm A] getNet]] $mean
+        }
+        set medians [dict create]
+        dict for {clock values} $by_clock {
+            set sorted [lsort -real $values]
+            dict set medians $clock [lindex $sorted [expr {[llength $sorted] / 2}]]
+        }
+        set resized 0
+        dict for {driver mean} $means {
+            set median [dict get $medians [clock_port_of [[$driver findITerm A] getNet]]]
+            set step [lsearch $ladder [[$driver getMaster] getName]]
+            if {$step < 0} {
+                continue
+            }
+            if {$mean > $median + 3 && $step < [llength $ladder] - 1} {
+                incr step
+            } elseif {$mean < $median - 3 && $step > 0} {
+                incr step -1
+            } else {
+                continue
+            }
+            $driver swapMaster [[ord::get_db] findMaster [lindex $ladder $step]]
+            incr resized
+        }
+        dict for {clock values} $by_clock {
+            set sorted [lsort -real $values]
+            puts [format "Balance, %s, level %d above the leaves, pass %d: %d buffers from %.1f to %.1f\
+                ps, median %.1f ps" $clock $levels $pass [llength $sorted] [lindex $sorted 0] \
+                [lindex $sorted end] [dict get $medians $clock]]
+        }
+        puts "Balance, level $levels above the leaves, pass $pass: $resized buffers resized"
+        estimate_parasitics -placement
+        if {!$resized} {
+            break
+        }
+    }
+}
 
 # Delay the earlier of the two clocks at its root until their mean arrivals at the slow corner
 # differ by less than half a buffer. Paths between them are timed in one core period, with the
@@ -378,11 +319,20 @@ report_clock_latency
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Repair setup and hold at both corners, then legalise
-repair_timing_helper
+# Repair setup at both corners, then hold with the delay cells HB1xp67 to HB4xp67 allowed.
+# The platform's list bars every cell named *xp*, and one of them gives the delay of two or
+# three BUFx2.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
+    HB4xp67_ASAP7_75t_L}]
+repair_timing_helper -setup
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 
-# Repair hold in the shift mode too. Its constraints are read over the flow's and then
-# replaced by them again, so that the rest of the flow times the functional clocks.
+# Repair hold in the shift mode too, with the delay cells barred again. The shift constraints
+# time no functional setup, and an HB4xp67 that this repair put on core_rst_n took 21 ps from
+# its setup at SS. The shift constraints are read over the flow's and then replaced by them
+# again, so that the rest of the flow times the functional clocks.
 read_sdc $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
 report_worst_slack -min
