@@ -36,7 +36,7 @@ proc widen_tree_nets {} {
             continue
         }
         set name [[$driver getInst] getName]
-        if {[regexp {^clk(buf|feed)_} $name] &&
+        if {[regexp {^clk(buf|feed|copy)_} $name] &&
                 [string match BUF* [[[$driver getInst] getMaster] getName]]} {
             assign_ndr -ndr clock_wide -net [$net getName]
             incr widened
@@ -122,6 +122,48 @@ foreach entry $depths {
         given clkbuf_level_$filled"
 }
 puts "Leaf drivers given a level of their own: $filled"
+
+# Share each of the builder's lowest nets that drives more than eight group buffers with a copy
+# of its driver beside it, fed from the driver's own input, which takes the half of the loads
+# farther from the driver. In route-7 the far pins of such nets read 68.7 ps of slew at SS on
+# the routed layout with a BUFx16f driving 11 groups, and 65.1 ps with a BUFx24.
+set copies 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+            ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set loads [driver_inputs $net]
+    set groups_only 1
+    foreach load $loads {
+        if {![string match clkgroup_* [[[lindex $load 0] getInst] getName]]} {
+            set groups_only 0
+        }
+    }
+    if {[llength $loads] <= 8 || !$groups_only} {
+        continue
+    }
+    set halves [split_loads $loads [expr {([llength $loads] + 1) / 2}] [expr {1000 * $dbu}]]
+    lassign [pin_point $driver] driver_x driver_y
+    set far [lindex $halves 1]
+    lassign [group_middle [lindex $halves 0]] x0 y0
+    lassign [group_middle $far] x1 y1
+    if {abs($x0 - $driver_x) + abs($y0 - $driver_y) > abs($x1 - $driver_x) + abs($y1 - $driver_y)} {
+        set far [lindex $halves 0]
+    }
+    set driver_inst [$driver getInst]
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] clkcopy_[incr copies]]
+    set copy_net [odb::dbNet_create $block clknet_copy_$copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    move_loads $far $copy_net
+    lassign [$driver_inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+}
+puts "Lowest nets of the tree shared with a copy of their driver: $copies"
 
 # Clock each SRAM through two BUFx12, one beside the tree buffer that feeds it and one beside
 # its clock pin, from the net four levels above the nearest leaf driver. The SRAM is then clocked
@@ -210,7 +252,9 @@ estimate_parasitics -placement
 # Balance the two levels above the leaf drivers by size. The builder's nets at these levels
 # span a branch each, and their far loads arrived up to 30 ps after the near ones. Each pass
 # moves every buffer over 3 ps off its clock's median one step along the ladder below, about
-# 5 ps at its load, first on the upper level and then on the lower.
+# 5 ps at its load, first on the upper level and then on the lower. A buffer with more than four
+# loads stays at BUFx12 or above: in route-7 two builder buffers taken down to BUFx8 gave their
+# far pins 69.7 and 80.9 ps of slew at SS.
 set ladder {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Leaf driver output arrivals at SS, grouped by the buffer a given number of levels above
@@ -262,7 +306,10 @@ foreach levels {2 1} {
             }
             if {$mean > $median + 3 && $step < [llength $ladder] - 1} {
                 incr step
-            } elseif {$mean < $median - 3 && $step > 0} {
+            } elseif {$mean < $median - 3 && $step > 1} {
+                incr step -1
+            } elseif {$mean < $median - 3 && $step == 1 &&
+                    [llength [[[$driver findITerm Y] getNet] getITerms]] <= 5} {
                 incr step -1
             } else {
                 continue
