@@ -126,7 +126,9 @@ puts "Leaf drivers given a level of their own: $filled"
 # Share each of the builder's lowest nets that drives more than eight group buffers with a copy
 # of its driver beside it, fed from the driver's own input, which takes the half of the loads
 # farther from the driver. In route-7 the far pins of such nets read 68.7 ps of slew at SS on
-# the routed layout with a BUFx16f driving 11 groups, and 65.1 ps with a BUFx24.
+# the routed layout with a BUFx16f driving 11 groups, and 65.1 ps with a BUFx24. The builder's
+# dummy loads (clkload*) on such a net count with the groups, since in route-8 one of them kept
+# that net of 11 groups whole, and its far pins read 71.1 ps.
 set copies 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -135,13 +137,17 @@ foreach net [$block getNets] {
         continue
     }
     set loads [driver_inputs $net]
-    set groups_only 1
+    set groups 0
+    set others 0
     foreach load $loads {
-        if {![string match clkgroup_* [[[lindex $load 0] getInst] getName]]} {
-            set groups_only 0
+        set name [[[lindex $load 0] getInst] getName]
+        if {[string match clkgroup_* $name]} {
+            incr groups
+        } elseif {![string match clkload* $name]} {
+            incr others
         }
     }
-    if {[llength $loads] <= 8 || !$groups_only} {
+    if {$groups <= 8 || $others} {
         continue
     }
     set halves [split_loads $loads [expr {([llength $loads] + 1) / 2}] [expr {1000 * $dbu}]]
