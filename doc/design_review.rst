@@ -53,3 +53,38 @@ DR14   A sink at exactly one word in two cycles  Serious   A 16-word output buff
        slowed the input below 16 cycles per bin            freed when its last word has been read    per-bin figure and fails above 16.0
                                                            from the SRAM
 =====  ========================================  ========  ========================================  ========================================
+
+The clock tree planned for release 1.2 was reviewed from its plan and the Liberty alone, before any
+trial. Cell delays and slews are lookups in the SS and FF Liberty at the stated loads, wires are RC
+lines at the platform's M5 values, and the leaf counts come from the plan's split applied to the
+placement of ``route-6``. No flow was run for the review. The rows below are the cases that failed
+or were at risk, with the change that followed and the run that measured it (``runs/route_7.rst``).
+
+=====  ========================================  ========  ========================================  ========================================
+Row    Failing case                              Severity  Fix                                       Covered by
+=====  ========================================  ========  ========================================  ========================================
+DR15   The skew among flip-flops at SS adds up   Serious   Leaves of under 8 flops are merged into   Skew among flip-flops at SS in the clock
+       to about 50 ps against the aim of                   a neighbour of the same gate, a leaf of   tree report: 42.3 ps on the routed layout of ``route-8``, 28.2 ps among the gated flip-flops of ``core_clk``
+       45.5 ps. The split makes 522 leaves, 27             up to six gets ICGx5 or BUFx8, the leaf
+       of them of 1 or 2 flops, so ICGx8DC                 drivers are grouped by four behind
+       delay spans 18 to 33 ps. A builder leaf             BUFx12 cells, and the two levels above
+       of 1 to 6 sinks loads its BUFx12 with 8             them are balanced by size. The SRAMs
+       to 45 fF (32 to 50 ps). BUFx16f is 5 ps             hang on feeds of their own
+       slower than the gate on a small leaf,
+       and an SRAM branch adds 1 to 4 ps to
+       the nets it hangs on
+DR16   A builder leaf BUFx12 that drives six     Serious   A group holds at most four gate inputs    The clock slew check at every pin of the
+       ICGx8DC (34.5 fF of pins) over 60 um of             (about 30 fF). The builder's lowest nets  tree at SS, typical and FF, on global
+       M5 (10.3 fF) gives 56 ps at SS at the               still drive up to 15 groups across about  routing's estimate in the trials and on
+       far gate, and 72 ps with 85 um of wire              40 x 40 um, so its nets are routed at     the routed layout: on ``route-8`` 7 pins over 60 ps at SS, all on one lowest net of 11 groups that the split did not reach. Open
+                                                           double width
+DR17   The trunk BUFx12 that drives 100 um of    Serious   A second trunk BUFx12 midway, on both     The clock slew check at the trunk
+       M5 from the pin to the tree's root gives            clocks, both held in place                buffers: both trunks under 60 ps at every corner on ``route-8``
+       58.3 ps at SS, and 77 ps at 120 um
+DR18   Each enable now reaches every copy of     Minor     None needed: placement repair buffers     Setup at SS on the routed layout:
+       its gate, about 16 for the 216 flops of             the enables, and setup was met at the     +36.9 ps on ``route-8``'s final report
+       the phasor rotator's product gate.                  tree step in every trial
+       ICGx8DC needs 60 to 86 ps of enable
+       setup at SS, and its clock arrives
+       about 30 ps before the flops' clock
+=====  ========================================  ========  ========================================  ========================================

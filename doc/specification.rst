@@ -288,129 +288,203 @@ Clock tree
 ~~~~~~~~~~
 
 Both clocks enter on the north edge, ``core_clk`` at x = 79.0 um and ``ctrl_clk`` at x = 80.9 um.
-Each tree is built from BUFx12 cells and routed on M5 and above. Every clock gate (ICGx1) drives
-a subtree of its own, and the builder balances the gates with delay buffers on the level above
-them. The figures below were measured by ``scripts/report_clock_tree.tcl`` on run
-``route-2-eco`` with parasitics extracted from the routed layout. Arrivals are taken midway
-between the early and the late analysis, so the derates do not count as skew.
+Every flip-flop is clocked through exactly one leaf driver: a clock gate for a gated register, or
+a buffer for one of the few ungated registers. The leaf drivers are grouped by place behind
+group buffers, and the tree builder builds an H-tree from the trunk to the group buffers alone,
+so no gated subtree has to be balanced against another. ``flow/cts_prepare.tcl`` makes the
+leaves, the groups and the trunk before the builder runs, and ``flow/cts_finish.tcl`` completes
+the tree after it.
 
-=========  ============  ===============  ==================  ============  ===========  ==============
-Clock      Tree buffers  Balance buffers  Root delay buffers  SRAM buffers  Clock gates  Levels to flop
-=========  ============  ===============  ==================  ============  ===========  ==============
-core_clk   939           26               0                   10            94           6 to 9
-ctrl_clk   83            3                7                   0             16           13
-=========  ============  ===============  ==================  ============  ===========  ==============
+===========  ===================================  ============================================
+Level        Cell                                 Place
+===========  ===================================  ============================================
+Trunk        two BUFx12                           beside the clock pin, and midway to the middle
+                                                  of the clock's leaves, held there
+H-tree       BUFx12, the lowest level BUFx12 to   built by the builder from the trunk's net
+             BUFx16f
+Group        BUFx8 to BUFx16f                     middle of up to four leaf drivers within 30 um
+Leaf driver  ICGx8DC, or ICGx5 for a leaf of up   middle of its leaf of up to 24 flip-flops
+             to six flip-flops; BUFx16f or BUFx8  within 30 um
+             if ungated
+===========  ===================================  ============================================
+
+Leaves
+^^^^^^
+
+Each clock gate's registers are split by place, halving along the longer side, until every
+leaf has at most 24 flip-flops within 30 um of half-perimeter. A leaf of fewer than eight is
+merged into the nearest leaf of the same gate where the two hold at most 32. The original gate
+takes the leaf nearest to it, and a copy with the same enable and test enable takes each other
+leaf. The ungated registers of each clock are split in the same way, each leaf behind a buffer.
+Placement repair then buffers the enables, which now reach every copy of their gate. The 110
+gates of the netlist become 445 leaf gates, and the 395 ungated flip-flops 22 leaves.
+
+The leaf size follows from the sink density and the gate's drive. The 7,269 flip-flops sit in
+about 28,800 um² of rows, mostly in bit-sliced columns, so 24 of them lie within a column of
+about 25 um or a patch of about 10 x 10 um. Their clock pins load a gate with 11 fF (0.46 fF
+each) and the wire with about 6 fF more. At SS, with a 30 ps input slew:
+
+===========  ==========  ===============  ==============  ===========
+Cell         Input (fF)  Delay at 17 fF   Slew at 17 fF   ps per fF
+===========  ==========  ===============  ==============  ===========
+ICGx1        2.1         100 ps           200 ps          5.1
+ICGx5        2.1         45 ps            48 ps           1.0
+ICGx8DC      5.7         30 ps            30 ps           0.6
+BUFx16f      2.3         33 ps            19 ps           0.3
+===========  ==========  ===============  ==============  ===========
+
+A leaf of at most six flip-flops gets ICGx5 (BUFx8 if ungated), which at its load of 3 to 6 fF
+is about as slow as ICGx8DC at a full leaf.
+
+Groups, trunk and H-tree
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Four ICGx8DC inputs and their wire are about 30 fF, which a BUFx12 drives with a slew under
+45 ps at SS, so a group holds at most four leaf drivers within 30 um. ``core_clk`` has 140
+groups and ``ctrl_clk`` 10. Without the groups the builder left ``ctrl_clk``'s 29 leaf drivers
+unclustered, and its lowest nets drove up to 15 gates each, 46 ps apart.
+
+The first trunk buffer takes the tree off the SoC's driver. The core_clk pin lies about 100 um
+from the middle of its leaves, and one BUFx12 driving that distance gives 58 ps of slew at SS,
+so a second buffer stands midway. Both are held in place, because the builder otherwise moves
+the driver of the net that it builds to the root of its H-tree. The builder is given only the
+second buffer's net (``-clk_nets``), and leaves the nets below the group buffers as they are.
+
+The builder stops its H-tree where a region holds 15 sinks or fewer, so each of its lowest
+nets drives up to 15 group buffers across about 40 x 40 um. Their far pins read up to 86 ps of
+slew at SS on global routing's estimate, most of it from M5's resistance (19 ohm/um). Each such
+net of more than eight groups gives the half of its loads farther from the driver to a copy of
+the driver beside it, fed from the driver's own input, so no load changes level. The builder's
+nets, the copies' nets and the SRAM feeds below are routed at double width and double spacing
+from M4 up (rule ``clock_wide``), which halves their resistance per um.
+
+Each SRAM is clocked through two BUFx12, one beside the tree buffer that feeds it and one beside
+its clock pin, from the net four levels above the nearest leaf driver. The SRAM is then clocked
+about two buffer delays ahead of the flip-flops around it. The SRAM inputs need 50 ps of hold,
+and the read paths keep their hold from the SRAM's 218 ps from clock to output.
+
+Balance
+^^^^^^^
+
+Every flip-flop of a clock is the same number of cells from its port: 8 for ``core_clk`` and 11
+for ``ctrl_clk``, whose root carries the delay chain below. What remains is the wire. The two
+levels above the leaf drivers are balanced by size. Each buffer whose leaf drivers' mean arrival
+at SS lies over 3 ps from its clock's median moves one step along BUFx8, BUFx12, BUFx24 and
+BUFx16f (about 5 ps a step at its load), for up to three passes on each level. A buffer with
+more than four loads stays at BUFx12 or above, since a BUFx8 driving a lowest net of the
+builder's gave its far pins up to 81 ps of slew at SS.
+
+``ctrl_clk`` has far fewer sinks than ``core_clk`` and a shallower tree. A chain of BUFx4 cells
+beside its pin delays it until the two clocks' mean arrivals at SS differ by less than half a
+buffer. Paths between the clocks are timed in one core period, with the SoC's own 20 ps of port
+skew already in their uncertainty.
+
+The budget is for the spread of the flip-flops' clock arrivals at SS, against the aim of
+45.5 ps (5% of the period):
+
+=================================================  ========
+Part                                               SS
+=================================================  ========
+H-tree and groups, after balance                   20 ps
+Leaf driver delay, 8 to 32 flip-flops              8 ps
+Wire within a leaf of 30 um                        3 ps
+Balance of the two clocks                          12 ps
+Total                                              43 ps
+=================================================  ========
+
+Hold
+^^^^
+
+Hold buffers remain where a path has no logic of its own. A flip-flop to flip-flop path through
+one inverter (SDFHx1 has only QN) has about 17 ps of slack at FF at zero skew, against the 10 ps
+margin and 8 ps of hold uncertainty, so it takes a buffer whenever its capture clock is a few ps
+late. The scan chains are reordered by leaf once the tree is built. Hold repair at the tree step
+and at global routing may use the delay cells HB1xp67 to HB4xp67, which the platform's list of
+barred cells (``*xp*``) otherwise excludes, because one of them gives the delay of two or three
+BUFx2. The shift mode's repair at the tree step keeps them barred. The shift constraints time no
+functional setup, and an HB4xp67 that this repair put on ``core_rst_n`` took 21 ps from that
+input's setup at SS.
+
+Measured tree
+^^^^^^^^^^^^^
+
+The figures below were measured by ``scripts/report_clock_tree.tcl`` on run ``route-8`` (commit
+604e91b) with parasitics extracted from the routed layout, on the final database before the ECO,
+which holds the clock network. Arrivals are taken midway between the early and the late
+analysis, so the derates do not count as skew.
+
+=========  =============  ==================  ==========  ==========  ==============
+Clock      Clock buffers  Root delay buffers  SRAM pins   Leaf gates  Levels to flop
+=========  =============  ==================  ==========  ==========  ==============
+core_clk   200            0                   10          417         8
+ctrl_clk   16             5                   0           28          11
+=========  =============  ==================  ==========  ==========  ==============
+
+Clock buffers count every buffer of the tree but the ten beside the SRAM clock pins: the trunk,
+the H-tree and its copies, the groups, the ungated leaves and the SRAM feeds.
 
 ====================================  ===============  ===============
 Figure                                SS               FF
 ====================================  ===============  ===============
-``core_clk`` insertion, mean and max  317 ps, 374 ps   186 ps, 215 ps
-``ctrl_clk`` insertion, mean and max  350 ps, 353 ps   204 ps, 207 ps
-Skew among all flip-flops             104 ps           58 ps
-``ctrl_clk`` mean after ``core_clk``  33 ps            19 ps
-Bank SRAMs ahead of the flip-flops    60 ps            34 ps
-Codebook SRAMs ahead of flip-flops    113 ps           65 ps
+``core_clk`` insertion, mean and max  282 ps, 300 ps   174 ps, 192 ps
+``ctrl_clk`` insertion, mean and max  300 ps, 307 ps   180 ps, 187 ps
+Skew among all flip-flops             42.3 ps          30.3 ps
+``ctrl_clk`` mean after ``core_clk``  17.7 ps          5.6 ps
+Bank SRAMs ahead of the flip-flops    86.8 ps          50.8 ps
+Codebook SRAMs ahead of flip-flops    87.7 ps          54.1 ps
 ====================================  ===============  ===============
 
-The skew lies between whole gated domains, not within them. Each of the ten domains at either
-end spreads by under 3 ps at SS. The corner-turn reader's data gates, six cells below the port,
-are the earliest at about 281 ps, and the writer's pairing gates and the result store's entry
-gates, nine cells below the port, the latest at about 370 ps.
-
-Skew costs hold buffers only where a path has no logic of its own. A scan shift path is a
-flip-flop's output straight into its neighbour's scan input, so the chains are reordered by
-clock leaf once the tree is built (``flow/scan_reorder.tcl``). That cut the leaf changes along
-the chains from 4,785 to 973, and the hold buffers that the tree step adds from 6,124 to 2,432.
+The gated flip-flops of ``core_clk`` spread over 28.2 ps at SS. The rest of the skew is the
+ungated leaves (up to 299.8 ps) and the balance of the two clocks, which the estimate at the tree
+step set within 12 ps and routing moved to 17.7 ps.
 
 SRAM clocks
 ~~~~~~~~~~~
 
-The SRAM clock pins are taken off the tree while it is built. Each is then driven by a BUFx12 of
-its own beside the pin, from the net one level above the nearest leaf of the level that feeds
-the clock gates, so that the SRAMs are clocked ahead of the registers around them. The SRAM
-inputs need 50 ps of hold, and the earlier clock supplies most of it. The read paths keep their
-hold from the SRAM's 218 ps from clock to output. All SRAM slacks are estimates, because the
-SRAM models are typical-only and are timed through a 10% derate.
+All SRAM slacks are estimates, because the SRAM models are typical-only and are timed through a
+10% derate. On the same database of ``route-8``:
 
 =====================  ========  =======  ========  =======
 Paths                  Setup SS  Hold SS  Setup FF  Hold FF
 =====================  ========  =======  ========  =======
-Into the bank SRAMs    470 ps    63 ps    617 ps    10 ps
-Out of the bank SRAMs  637 ps    73 ps    639 ps    120 ps
-Into the codebook      402 ps    86 ps    596 ps    20 ps
-Out of the codebook    397 ps    41 ps    496 ps    95 ps
+Into the bank SRAMs    456 ps    70 ps    613 ps    12 ps
+Out of the bank SRAMs  659 ps    49 ps    651 ps    93 ps
+Into the codebook      406 ps    88 ps    597 ps    14 ps
+Out of the codebook    419 ps    67 ps    527 ps    113 ps
 =====================  ========  =======  ========  =======
 
-Balance of the two clocks
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``ctrl_clk`` drives fewer registers, so its tree is shallower. A chain of BUFx4 cells beside the
-port delays its root until the mean arrivals of the two clocks differ by less than half a
-buffer at SS on estimated wires. The estimate overstates the routed clock delay of
-``core_clk`` more than that of ``ctrl_clk``, so after routing ``ctrl_clk`` arrives 33 ps after
-``core_clk`` at SS and 19 ps after it at FF. The paths from ``core_clk`` to ``ctrl_clk`` then
-lose that much hold margin, and the ECO repairs them (5.3 ps short at FF before it in
-``route-2``).
+On that database, 7 pins of the tree read over the 60 ps clock-path limit at SS (worst 71.1 ps),
+6 at typical and 5 at FF. All are group buffers on one of the builder's lowest nets,
+``clkbuf_4_8_0_clknet_trunk_core_clk`` (BUFx16f, 11 groups up to 48 um away), which the split
+above did not reach because one of its loads is a builder's dummy load (``runs/route_7.rst``).
 
 Clock slew
 ~~~~~~~~~~
 
 Both modes' SDCs limit the transition on the clock path to 60 ps
-(``set_max_transition -clock_path 60 [all_clocks]``), at every corner. The tree meets it at SS as
-built, and sign-off's 60 ps at typical on the clock pins of the registers then follows with
-margin. The limit comes from the tree's cells in the SS Liberty, with a 20 ps input slew:
+(``set_max_transition -clock_path 60 [all_clocks]``), at every corner. The limit comes from the
+tree's cells in the SS Liberty:
 
-* A BUFx12 output rises in 15 ps into 5.8 fF and 56 ps into 46 fF, about 1 ps a fF. A leaf of 30
-  registers is 14 fF of clock pins (0.46 fF each), and its wire, up to 150 um at 0.17 fF/um on M5,
-  adds 25 fF: 39 fF, under 50 ps at the buffer.
-* An ICGx1 output rises in 37 ps into 2.9 fF and 70 ps into 5.8 fF, 11.5 ps a fF. Each clock gate
-  drives the BUFx12 at the root of its own subtree (1.16 fF) a few um away, about 2 fF in all: under
-  40 ps.
+* A BUFx12 output rises in 15 ps into 5.8 fF and 56 ps into 46 fF, about 1 ps a fF. A group of
+  four ICGx8DC inputs and their wire is about 30 fF, under 45 ps at the buffer.
+* An ICGx8DC drives a full leaf (17 fF) with a 30 ps slew, and an ICGx5 a leaf of six (6 fF) in
+  under 25 ps.
 * The wire adds where it is long. M5 has 19 ohm/um, so a net of 130 um with 20 fF on it puts
-  about as much again on its far loads as the buffer does. The tree builder's upper nets each drive
-  up to 15 buffers across a 64 x 29 um region of the H-tree, and reached 129 ps at SS at their far
-  loads on estimated wires; the core_clk port's net, 103 um from the pin on the north edge to the
-  root buffer, reached 141 ps. ``flow/cts_finish.tcl`` therefore splits each upper net's loads
-  into groups of 30 um at most and drives each group from a clone of the net's driver, placed
-  beside it and fed from its input, so no load changes level. A group whose middle lies over
-  45 um from the driver gets one BUFx12 midway. Each clock port's net gets a BUFx12 at the pin
-  and one for each of its loads, midway to a load over 45 um away and beside a nearer one, so
-  that every branch gains the same two levels. On the placement of commit 774d6ef (trial
-  ``cts-clone-repeat``) every pin of the tree was under 44.2 ps at SS on the placement estimate
-  and under 47.4 ps on global routing's.
-* At typical the same cells are 0.68 times as slow (BUFx12 into 46 fF: 38 ps against 56), so a
-  leaf that meets 60 ps at SS stays near 40 ps at typical, however its wire is routed within a
-  group of 30 um.
-* Routing can lengthen a net well past the estimate. In ``route-4`` the root net of the gated
-  subtree ``u_corner_turn_reader.g_buffer[12].entry_clk``, a BUFx12 driving eight BUFx12 over
-  31 x 12 um, was routed to 116 um against 83 um for the spanning tree of its pins, and its far
-  loads read 64.0 ps at SS, over the limit at four pins (60.6 to 64.0 ps), though 58.9 ps at
-  typical. No register clock pin came near: 31.9 ps at SS, 25.3 ps at typical. Global routing's
-  estimate had read those four pins at 78 to 81 ps, so it, and not the placement estimate, is
-  where the tree's slew is to be judged before routing. On the routed layout of ``route-6``, with
-  the tree below, every pin of the tree reads 42.6 ps at most at SS, 33.2 ps at typical and
-  31.6 ps at FF, and the register clock pins 24.0 ps at typical.
-* Splits in series cost balance. In release 1.1's first tree, ``repair_clock_nets
-  -max_wire_length 40`` put BUFx12 cells in series on 20 nets of the upper tree, so the branches
-  below them gained up to four levels, and in ``route-4`` the skew among flip-flops rose from 104
-  to 177 ps at SS and the port registers spread beyond sign-off's 5% of the period (65.7 ps
-  against 45.5 ps). The clones keep every load at its level, and the repeaters sit where a wire
-  needs one whatever the balance: in ``cts-clone-repeat`` the skew among flip-flops was 103.9 ps
-  at SS on the placement estimate, where the tree of ``route-4`` read 173.7 ps, and the tree
-  step added 2,550 hold buffers against 3,041.
+  about as much again on its far loads as the buffer does. The builder's lowest nets span about
+  40 x 40 um with up to 15 loads, and the SRAM feeds run up to 110 um, so both are routed at
+  double width.
+* At typical the same cells are 0.68 times as slow (BUFx12 into 46 fF: 38 ps against 56).
 
-The tree builder also left two registers on one of its upper nets, which drives leaf buffers
-across a branch of the tree. One of them, ``u_codebook.memory_enable[1]``, saw that net's far-end
-slew: 84 ps at SS and 75 ps at typical on estimated wires, and 61.5 ps at typical on the routed
-layout of ``route-2-eco``, the one pin over sign-off's limit there. ``flow/cts_finish.tcl`` now
-gives every register on an upper net a BUFx12 of its own beside its clock pin.
+Global routing's estimate overstates the routed slew of a long net (78 to 81 ps against 60.6
+to 64.0 ps at the same pins in ``route-4``), and it does not model a net's width. It is where
+the tree's slew is first judged, and the routed layout decides.
 
 ``scripts/check_clock_slew.tcl`` measures the slew at every pin of the clock network on the final
 layout (the ports' nets, each buffer and clock gate with its input and output, the SRAM clock
 buffers, the dummy loads, and the clock pins of the registers and SRAMs), at SS, typical and FF
 in both modes, and fails on any pin over the SDC's limit. ``make signoff`` runs it.
 
-You can print these tables for a routed database with:
+You can print the tree's tables for a routed database with:
 
 .. code-block:: sh
 

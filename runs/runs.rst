@@ -42,6 +42,23 @@ route-5              GDS, stopped      2                                        
 cts-clone-wide       clock tree        2                                                          skew 108.7 ps, 14 pins > 60 ps
 cts-clone-repeat     global route      2       53,574  +10.2      0         +13.6  0              skew 103.9 ps, tree 47.4 ps
 route-6              GDS, sign-off     2       53,593  +34.5      0         +9.7   0         0    7,268 (cells), 55.5%, PASS
+cts-t1               clock tree        2                                                          skew 44.4 ps, 2,597 hold buf.
+cts-t2               global route      2       50,049  +13.2      0                0              skew 58.8 ps, 1,077 hold buf.
+cts-t4               clock tree        2                                                          skew 78.7 ps, 682 hold buf.
+cts-t8               clock tree        2               -21.7                                      851 hold buf.
+cts-t9               clock tree        2               -20.8                                      skew 29.5 ps, 877 hold buf.
+cts-t10              global route      2       49,920  +13.2      0                               954 hold buf., tree 117.9 ps
+cts-t11              clock tree        2                                                          1,287 hold buf.
+cts-t12              global route      2       49,927  +10.4      0                               skew 30.7 ps, 947 hold, 85.7 ps
+cts-t14              global route      2                                                          972 hold buf., tree 77.4 ps
+cts-t16              clock tree        2                                                          skew 39.8 ps, 846 hold buf.
+cts-t18              global route      2                                                          skew 36.4 ps, tree 122.8 ps
+cts-t19              clock tree        2                                                          skew 32.9 ps, 818 hold buf.
+cts-t20              global route      2       49,956  +14.7      0                0              976 hold buf., tree 85.7 ps
+route-7              ECO, stopped      2       49,956  +44.5      0                0         0    skew 37.5 ps, 29 pins > 60 ps
+cts-t21              clock tree        2                                                          skew 38.4 ps, 483 hold buf.
+route-8              ECO, stopped      2       49,916  +36.9      0                0         0    skew 42.3 ps, 7 pins > 60 ps
+cts-t22              clock tree        2                                                          7 nets shared
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -66,3 +83,5 @@ Records:
   ``cts-clone-repeat``, ``route-6``).
 * :doc:`tree_diagnosis`: the hold buffers and the clock skew of ``route-6``, by stage, path
   kind, clock branch and clock gate.
+* :doc:`route_7`: the clock tree gated at the leaves, its trials and the clean runs of its
+  commits (``cts-t1`` to ``cts-t22``, ``route-7``, ``route-8``).

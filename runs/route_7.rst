@@ -1,0 +1,164 @@
+Clock tree gated at the leaves (route-7)
+========================================
+
+This record covers the trials of the clock tree planned against the causes in
+``runs/tree_diagnosis.rst`` and the clean ``make signoff`` of the commit that carries it
+(``route-7``). The plan and its review are in the specification's clock tree section and in
+``doc/design_review.rst`` (DR15 to DR18).
+
+Trials
+------
+
+Every trial started from the placed database of ``route-6`` (commit 60166b0), which a build of
+the later commits reproduces, since nothing before the tree step changed. Each ran the tree step
+alone, at 4 to 8 threads, and some went on through global routing. Skew is the spread of the
+flip-flops' clock arrivals, from ``scripts/report_clock_tree.tcl`` on the placement estimate
+(``SPEF=placement``). Slew is ``scripts/check_clock_slew.tcl`` on global routing's estimate
+(``SPEF=global_route``) at SS. Hold buffers are the tree step's, then the total after global
+routing. For comparison, ``route-6`` read 92.4 ps of skew on its routed layout and added 2,573
+hold buffers at the tree step and 3,407 by global routing.
+
+=========  ==================================================  ============  ==========  ============================
+Trial      Change                                              Skew SS / FF  Hold        Result
+=========  ==================================================  ============  ==========  ============================
+cts-t1     Gates copied into leaves of 24 flip-flops           44.4 / -      2,597       the builder moved the trunk
+           (ICGx8DC), ungated leaves behind BUFx16f, one                                 buffer to its root; SRAMs
+           trunk buffer, builder clusters of 8 within 40 um                              only 22 to 36 ps ahead
+cts-t2     Trunk held, SRAMs two levels above their leaf,      58.8 / -      708, 1,077  50,049 cells at global
+           clusters of 6 within 30 um, HB cells for hold                                 routing, setup +13.2 ps
+cts-t4     Review fixes: small leaves merged, ICGx5 and        78.7 / -      682         two leaf drivers hung one
+           BUFx8 for small leaves, two-buffer trunk,                                     level short, 254 ps
+           clusters of 4
+cts-t8     Level fill and balance by size                      -             851         setup -21.7 ps: an HB4xp67
+                                                                                         from the shift repair on
+                                                                                         core_rst_n
+cts-t9     Own groups of four leaf drivers, the builder        29.5 / 28.4   877         depth uniform; same setup
+           unclustered                                                                   miss; SRAMs 30 ps ahead at FF
+cts-t10    Shift repair without HB cells, SRAMs three levels   33.9 / 34.0   568, 954    45 pins over 60 ps, worst
+           above, buffer at the pin                                                      117.9 ps at SRAM buffers fed
+                                                                                         from one upper net
+cts-t11    SRAM buffer beside its feed                         -             1,287       SRAM clock pins 240 ps
+cts-t12    Two SRAM buffers from four levels above             30.7 / 26.8   475, 947    45 pins over 60 ps, worst
+                                                                                         85.7 ps at group inputs on
+                                                                                         the builder's lowest nets
+cts-t14    Groups of two (the builder then clusters)           -             590, 972    30 pins over, worst 77.4 ps
+cts-t16    Copies of the lowest nets' drivers beside them      39.8 / 32.9   846         far groups later
+cts-t17    The copies midway to their groups                   -             -, 1,264    copy inputs 119 ps
+cts-t18    Groups of two and of three, unclustered             52.9, 36.4    900, 980    39 and 146 pins over
+cts-t19    ICGx5 leaves of 16 on the H-tree, no groups         32.9 / 28.3   818         56 pins over on the
+                                                                                         placement estimate
+cts-t20    cts-t12 with the builder's nets and the SRAM        30.7 / 26.8   475, 976    commit 83dd4fb, run as
+           feeds at double width (``clock_wide``)                                        route-7 below
+cts-t21    route-7's fixes (below)                             38.4 / -      483         commit 604e91b, run as
+                                                                                         route-8
+cts-t22    route-8's fix (below)                               -             -           commit c57d2ae, 7 nets
+                                                                                         shared (4 before)
+=========  ==================================================  ============  ==========  ============================
+
+Two trials left the builder unchanged: ``-num_static_layers 5`` and
+``configure_cts_characterization -max_slew 45``. With ``-sink_clustering_levels 2`` the tree was
+the same as cts-t2's.
+
+What the trials showed:
+
+* Gating at the leaves removes the builder's balance buffers between gated domains, the main
+  cause of ``route-6``'s skew. Every flip-flop of ``core_clk`` is then eight cells from its port,
+  and the skew on the placement estimate falls from about 100 ps to about 30 ps.
+* The builder moves the driver of the net that it is given to the root of its H-tree, so the
+  trunk buffers must be held in place (cts-t1).
+* With the builder's own clustering some leaf drivers end a level short (cts-t4, cts-t14). Groups
+  made before the builder keep every branch at the same depth (cts-t9 on).
+* The SRAMs need a lead of about 45 ps at FF. One level above the leaf drivers they took a hold
+  buffer on most inputs (cts-t1, cts-t9), and the lead must come through buffers that keep the
+  upper nets short (cts-t10, cts-t11).
+* HB delay cells cut the hold buffers by about a third for the same paths, but the shift mode's
+  repair must not use them, since the shift constraints time no functional setup (cts-t8, cts-t9).
+* The builder stops its H-tree at 15 sinks a region. Its lowest nets then span about 40 x 40 um,
+  and their far pins exceed the 60 ps clock-path limit on global routing's estimate whatever the
+  groups (cts-t12, cts-t14, cts-t18, cts-t19). Copies of their drivers moved the problem up a
+  level or made the far groups late (cts-t16, cts-t17). The release carries cts-t12 with those
+  nets at double width, which halves their resistance per um. Global routing's estimate does not
+  model a net's width, so only the routed layout can judge it.
+
+route-7
+-------
+
+``route-7`` is ``make signoff`` of commit 83dd4fb from a clean clone (build/ an empty link under
+/var/cache, HOME empty, 8 threads). It reproduced cts-t20: 475 hold buffers at the tree step and
+501 at global routing, no overflow, and 49,956 cells. Detailed routing took 36 min to 0 markers
+(69 min in ``route-6``), and the final report read setup +44.5 ps at SS with TNS 0, at 55.0%
+utilization. The ECO added 31 cells in its first round (29 hold buffers) and routed them with 0
+markers, and its sessions of their own then read hold at FF at +11.0 ps in func and +6.1 ps in
+shift (``ctrl_reset``, ``u_control.s_axil_rvalid`` and ``s_axil_arready``). Its second round put
+three BUFx2 on those inputs. The run was stopped in that round's routing, to give ``route-8`` the
+machine, so it has no sign-off.
+
+The project's scripts on its routed database (``6_final.odb`` with ``6_final.spef``):
+
+=========================================  ==========================  ==========================
+Figure                                     route-6                     route-7
+=========================================  ==========================  ==========================
+Skew among flip-flops, SS                  92.4 ps                     37.5 ps
+core_clk insertion, mean and max, SS       306.3, 359.9 ps             284.3, 300.4 ps
+ctrl_clk mean after core_clk mean, SS      5.8 ps                      15.3 ps
+Bank and codebook SRAMs ahead, SS          50.8 and 90.9 ps            90.1 and 91.1 ps
+Clock-path pins over 60 ps, SS / TT / FF   0 / 0 / 0                   29 / 8 / 3
+Worst clock-path pin, SS / TT / FF         42.6 / 33.2 / 31.6 ps       80.9 / 63.5 / 63.8 ps
+Hold buffers, tree step and global route   2,573 and 834               475 and 501
+=========================================  ==========================  ==========================
+
+Every pin over the limit lies on three of the builder's lowest nets:
+
+.. code-block:: text
+
+    clkbuf_4_7_0_clknet_trunk_core_clk   BUFx8    12 groups   far pins 80.9 ps at SS
+    clkbuf_4_12_0_clknet_trunk_core_clk  BUFx8     9 groups   far pins 69.7 ps
+    clkbuf_4_8_0_clknet_trunk_core_clk   BUFx16f  11 groups   far pins 68.7 ps
+
+The balance had taken the first two down to BUFx8 because their leaves were early. In a timing
+session on the same database, BUFx12 in their place gave 63.8 and 57.9 ps and BUFx16f 54.2 and
+51.1 ps, and a BUFx24 on the third gave 65.1 ps, so a net of 11 or 12 groups is over the limit
+at its far pins whatever drives it. Commit 604e91b keeps
+any balanced buffer of more than four loads at BUFx12 or above, and gives the far half of the
+loads of each lowest net of more than eight groups to a copy of its driver beside it (4 nets).
+On the placement of ``route-6`` that raised the estimated skew from 30.7 to 38.4 ps (cts-t21),
+since early leaves can no longer be slowed below BUFx12.
+
+route-8
+-------
+
+``route-8`` is ``make signoff`` of commit 604e91b from a clean clone, as above. The tree step
+added 483 hold buffers and global routing 453, with no overflow. Detailed routing took 31 min to
+0 markers, and the final report read setup +36.9 ps at SS with TNS 0, at 55.0% utilization and
+49,916 cells. The ECO's first round added 19 hold buffers and routed them with 0 markers. Its
+sessions of their own then read hold at FF at +11.1 ps in func and +8.3 ps in shift, under the
+10 ps margin at three shift-mode inputs (``ctrl_reset``, ``u_control.s_axil_rvalid`` and
+``s_axil_arready``, 8.3 to 9.4 ps), and the second round put a BUFx2 on each. The run was stopped
+in that round's routing: with ``route-9``'s detailed routing beside it, 38 GB of the 47 GB were
+in use. It therefore has no sign-off and no power figure.
+
+On its routed database (``6_final``, before the ECO, which holds the clock network):
+
+=========================================  ==========================  ==========================
+Figure                                     route-6                     route-8
+=========================================  ==========================  ==========================
+Skew among flip-flops, SS and FF           92.4 and 55.8 ps            42.3 and 30.3 ps
+Skew among gated core_clk flip-flops, SS   92.4 ps                     28.2 ps
+core_clk insertion, mean and max, SS       306.3, 359.9 ps             282.2, 299.8 ps
+ctrl_clk mean after core_clk mean, SS      5.8 ps                      17.7 ps
+Bank and codebook SRAMs ahead, FF          29.0 and 52.7 ps            50.8 and 54.1 ps
+Clock-path pins over 60 ps, SS / TT / FF   0 / 0 / 0                   7 / 6 / 5
+Worst clock-path pin, SS / TT / FF         42.6 / 33.2 / 31.6 ps       71.1 / 65.8 / 65.5 ps
+Hold buffers, tree step and global route   2,573 and 834               483 and 453
+Cells (without fill and taps)              53,593 after the ECO        49,916 before the ECO
+=========================================  ==========================  ==========================
+
+The split had reached four lowest nets, and every clock-path pin of those was under the limit.
+The 7 pins over it are all group buffers on ``clkbuf_4_8_0_clknet_trunk_core_clk`` (BUFx16f,
+11 groups, the farthest 48 um from the driver), which the split skipped because one of its loads
+is a dummy load of the builder. Commit c57d2ae counts dummy loads with the groups, and on the
+placement of ``route-6`` the split then reaches 7 nets (cts-t22). Its clean run ``route-9`` had
+not finished when this record was written.
+
+What was not measured: power, sign-off and the port skew of the new tree, since neither run
+reached sign-off; the ECO's time; and the tree at typical except the slew.

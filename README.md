@@ -55,6 +55,39 @@ where its cause lies (`runs/route_4.rst`, `runs/route_6.rst`):
   (`flow/grt_prepare.tcl`), from the hold that detailed routing took back on `final-6727200`, so
   the flow's own detailed routing routes nearly all of the hold repair and the ECO adds 29 cells.
 
+## Next release: clock tree gated at the leaves (not released)
+
+The flow on main since commit 83dd4fb builds a new clock tree, planned from the causes that
+`runs/tree_diagnosis.rst` found in `route-6`: the builder's balance buffers between gated
+domains (the main cause of its 92.4 ps of skew), the SRAMs' own hold time, and short paths
+that cross between domains. Every flip-flop is now one leaf driver below a tree that the
+builder balances. Each clock gate is copied into leaves of up to 24 flip-flops, the leaf
+drivers are grouped by four behind BUFx12 cells, and the builder builds its H-tree from a held
+two-buffer trunk to the groups alone. Hold repair may use the HB delay cells. The
+specification's clock tree section gives the plan and the measured tree, `doc/design_review.rst`
+(DR15 to DR18) its review, and `runs/route_7.rst` the 20 trials and the clean runs.
+
+It is not released, because the clean run of commit 604e91b (`route-8`) has 7 clock-path pins
+over the 60 ps limit at SS on its routed layout (worst 71.1 ps, 65.8 ps at TT, 65.5 ps at FF),
+all on one of the builder's lowest nets, of 11 groups. Commit c57d2ae lets the split that
+shares such nets reach it, and its clean run `route-9` had not finished when this was written.
+`route-8` was stopped in the ECO's second round so that `route-9` had the memory, and has no
+sign-off, so its power was not measured. Release 1.1 (commit 60166b0) stays the release; the
+flow on main now builds the new tree.
+
+| Figure | `route-6`, release 1.1 | `route-8`, commit 604e91b |
+|---|---|---|
+| Skew among flip-flops at SS (aim 45.5 ps) | 92.4 ps (55.8 ps at FF) | 42.3 ps (30.3 ps at FF) |
+| core_clk insertion at SS, mean and max | 306, 360 ps | 282, 300 ps |
+| Hold buffers: tree step, global route, ECO | 2,573, 834, 28 (3,435) | 483, 453, 19 and 3 (stopped) |
+| Placed cells | 53,593 after the ECO | 49,916 before the ECO |
+| Utilization | 55.5% | 55.0% before the ECO |
+| Setup at SS | +34.5 ps (sign-off) | +36.9 ps (final report) |
+| Hold at FF after the ECO's first round, func and shift | +10.7, +9.7 ps (sign-off, after two rounds) | +11.1, +8.3 ps (second round stopped) |
+| Clock-path pins over 60 ps, SS, TT, FF | 0, 0, 0 | 7, 6, 5 (worst 71.1 ps) |
+| Detailed routing at 8 threads | 1 h 9 min | 31 min |
+| Power on the sustained workload | 75.0 mW (clock network 3.9 mW) | not measured |
+
 ## Targets
 
 Every figure below comes from `route-6` (`runs/route_6.rst`, `runs/signoff.csv`), made by the
@@ -112,6 +145,12 @@ Open:
   take). The conditions that keep them harmless are checked in every bench run by
   `scripts/check_survivors.sh`, which the mutant draw cannot run (`doc/test_plan.rst`).
 - No hand-off view has been loaded into a chip-level run.
+- The clock tree on main (commits 83dd4fb to c57d2ae) is not signed off. Its clean run of
+  commit 604e91b (`route-8`) met the skew, hold-buffer and cell aims before its ECO, but 7
+  clock-path pins read over 60 ps on one lowest net of the tree builder. The builder stops its
+  H-tree at 15 sinks a region, so its lowest nets span about 40 x 40 um, and a net of 11 or 12
+  groups is over the limit at its far pins whatever drives it (`runs/route_7.rst`). Its power,
+  its sign-off and its ECO time have not been measured.
 
 Rebuild cost: `make signoff` of `route-6` took 3 h 6 min at 8 threads: 1 h 35 min to the final
 report (1 h 9 min of it in detailed routing), 1 h 12 min in the ECO, 2 minutes for the views and
