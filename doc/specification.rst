@@ -457,6 +457,8 @@ On that database, 7 pins of the tree read over the 60 ps clock-path limit at SS 
 6 at typical and 5 at FF. All are group buffers on one of the builder's lowest nets,
 ``clkbuf_4_8_0_clknet_trunk_core_clk`` (BUFx16f, 11 groups up to 48 um away), which the split
 above did not reach because one of its loads is a builder's dummy load (``runs/route_7.rst``).
+With dummy loads counted (commit c57d2ae, run ``route-9``) every lowest net read under the limit,
+and the one pin over it was the far end of the 110 um feed of ``g_bank[3]`` (76.6 ps at SS).
 
 Clock slew
 ~~~~~~~~~~

@@ -52,7 +52,8 @@ cts-t20    cts-t12 with the builder's nets and the SRAM        30.7 / 26.8   475
 cts-t21    route-7's fixes (below)                             38.4 / -      483         commit 604e91b, run as
                                                                                          route-8
 cts-t22    route-8's fix (below)                               -             -           commit c57d2ae, 7 nets
-                                                                                         shared (4 before)
+                                                                                         shared (4 before), run as
+                                                                                         route-9
 =========  ==================================================  ============  ==========  ============================
 
 Two trials left the builder unchanged: ``-num_static_layers 5`` and
@@ -157,8 +158,43 @@ The split had reached four lowest nets, and every clock-path pin of those was un
 The 7 pins over it are all group buffers on ``clkbuf_4_8_0_clknet_trunk_core_clk`` (BUFx16f,
 11 groups, the farthest 48 um from the driver), which the split skipped because one of its loads
 is a dummy load of the builder. Commit c57d2ae counts dummy loads with the groups, and on the
-placement of ``route-6`` the split then reaches 7 nets (cts-t22). Its clean run ``route-9`` had
-not finished when this record was written.
+placement of ``route-6`` the split then reaches 7 nets (cts-t22).
 
-What was not measured: power, sign-off and the port skew of the new tree, since neither run
-reached sign-off; the ECO's time; and the tree at typical except the slew.
+route-9
+-------
+
+``route-9`` is ``make signoff`` of commit c57d2ae from a clean clone, as above. The split reached
+7 nets. The tree step added 630 hold buffers in the functional repair and 23 in the shift mode's,
+and global routing 456. Detailed routing took 32 min to 0 markers, and the final report read
+setup +35.0 ps at SS with TNS 0, at 55.1% utilization and 50,088 cells. The run was stopped once
+its routed database had been measured, in the ECO, so that this record could land within the
+working session.
+
+On its routed database (``6_final``):
+
+=========================================  ==========================  ==========================
+Figure                                     route-8                     route-9
+=========================================  ==========================  ==========================
+Skew among flip-flops, SS and FF           42.3 and 30.3 ps            50.7 and 45.9 ps
+Skew among core_clk flip-flops, SS         34.7 ps                     36.7 ps
+ctrl_clk mean after core_clk mean, SS      17.7 ps                     -9.5 ps
+Clock-path pins over 60 ps, SS / TT / FF   7 / 6 / 5                   1 / 1 / 1
+Worst clock-path pin, SS / TT / FF         71.1 / 65.8 / 65.5 ps       76.6 / 71.6 / 69.5 ps
+Hold buffers, tree step and global route   483 and 453                 653 and 456
+=========================================  ==========================  ==========================
+
+Every lowest net of the builder now reads under the limit (57.2 ps at SS at worst). The one pin
+over it is the input of the buffer beside the clock pin of ``g_bank[3]``, at the end of its SRAM
+feed, which runs about 110 um from the feeding tree buffer. The skew aim is missed through the
+balance of the two clocks. The delay chain on ``ctrl_clk`` stops once the estimated means lie
+within half a BUFx4 (12 ps). In ``route-9`` it stopped at four buffers with ``ctrl_clk`` 11.0 ps
+early on the estimate, and on the routed layout ``ctrl_clk`` arrives 9.5 ps before ``core_clk``,
+its earliest flip-flops at 258.4 ps setting the spread, where ``core_clk``'s alone spread over
+36.7 ps. In ``route-7`` and ``route-8`` it stopped at five buffers with ``ctrl_clk`` 9.8 and
+11.8 ps late on the estimate, and 15.3 and 17.7 ps late on the routed layout.
+
+The next steps are therefore a feed buffer midway on an SRAM feed over about 60 um, and a
+balance of the two clocks finer than half a BUFx4. Neither has been tried.
+
+What was not measured: power, sign-off, the port skew and the ECO's time of the new tree, since
+no run reached sign-off; and the tree at typical except the slew.

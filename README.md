@@ -70,10 +70,12 @@ specification's clock tree section gives the plan and the measured tree, `doc/de
 It is not released, because the clean run of commit 604e91b (`route-8`) has 7 clock-path pins
 over the 60 ps limit at SS on its routed layout (worst 71.1 ps, 65.8 ps at TT, 65.5 ps at FF),
 all on one of the builder's lowest nets, of 11 groups. Commit c57d2ae lets the split that
-shares such nets reach it, and its clean run `route-9` had not finished when this was written.
-`route-8` was stopped in the ECO's second round so that `route-9` had the memory, and has no
-sign-off, so its power was not measured. Release 1.1 (commit 60166b0) stays the release; the
-flow on main now builds the new tree.
+shares such nets reach it. Its clean run `route-9` brought every such net under the limit, but
+left one pin over it at the end of a 110 um SRAM feed (76.6 ps at SS), and its two clocks came
+out 9.5 ps apart the other way, so its skew read 50.7 ps. Neither run reached sign-off:
+`route-8` was stopped in the ECO's second round so that `route-9` had the memory, and `route-9`
+once its routed database had been measured. Their power was therefore not measured. Release 1.1
+(commit 60166b0) stays the release, and the flow on main builds the new tree.
 
 | Figure | `route-6`, release 1.1 | `route-8`, commit 604e91b |
 |---|---|---|
@@ -149,8 +151,11 @@ Open:
   commit 604e91b (`route-8`) met the skew, hold-buffer and cell aims before its ECO, but 7
   clock-path pins read over 60 ps on one lowest net of the tree builder. The builder stops its
   H-tree at 15 sinks a region, so its lowest nets span about 40 x 40 um, and a net of 11 or 12
-  groups is over the limit at its far pins whatever drives it (`runs/route_7.rst`). Its power,
-  its sign-off and its ECO time have not been measured.
+  groups is over the limit at its far pins whatever drives it. Commit c57d2ae (`route-9`) fixed
+  those nets but left one SRAM feed's far pin at 76.6 ps, and a balance of the two clocks to
+  half a BUFx4 that let the skew reach 50.7 ps. The next steps, untried, are a buffer midway on
+  long SRAM feeds and a finer balance of the two clocks (`runs/route_7.rst`). The new tree's
+  power, sign-off and ECO time have not been measured.
 
 Rebuild cost: `make signoff` of `route-6` took 3 h 6 min at 8 threads: 1 h 35 min to the final
 report (1 h 9 min of it in detailed routing), 1 h 12 min in the ECO, 2 minutes for the views and
