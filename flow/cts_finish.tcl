@@ -195,6 +195,10 @@ foreach entry [leaf_drivers] {
 }
 set feeders [lsort -unique $feeders]
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# A feed longer than this (um, Manhattan) gets a third BUFx12 midway. In route-9 the feed of
+# g_bank[3] spanned 125 um and its far pin read 76.6 ps of slew at SS; that of g_bank[2] spanned
+# 111 um and read under 50.3 ps.
+set sram_feed_split 115
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name clock_net
     set pin [[$block findInst $inst_name] findITerm clk]
@@ -229,15 +233,27 @@ foreach entry $::sram_clock_pins {
     $net setSigType CLOCK
     [$feed_buffer findITerm A] connect $nearest
     [$feed_buffer findITerm Y] connect $feed_net
+    $feed_buffer setLocation $feed_x $feed_y
+    $feed_buffer setPlacementStatus PLACED
+    set feed_note ""
+    if {$nearest_distance > $sram_feed_split * $dbu} {
+        set middle [odb::dbInst_create $block $clock_buffer clkfeed_mid_$name]
+        set middle_net [odb::dbNet_create $block clknet_feed_mid_$name]
+        $middle_net setSigType CLOCK
+        [$middle findITerm A] connect $feed_net
+        [$middle findITerm Y] connect $middle_net
+        $middle setLocation [expr {($feed_x + $pin_x) / 2}] [expr {($feed_y + $pin_y) / 2}]
+        $middle setPlacementStatus PLACED
+        set feed_net $middle_net
+        set feed_note ", with a buffer midway"
+    }
     [$buffer findITerm A] connect $feed_net
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $feed_buffer setLocation $feed_x $feed_y
-    $feed_buffer setPlacementStatus PLACED
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "%s clk buffered from %s, %.1f um away" $inst_name [$nearest getName] \
-        [expr {$nearest_distance / double($dbu)}]]
+    puts [format "%s clk buffered from %s, %.1f um away%s" $inst_name [$nearest getName] \
+        [expr {$nearest_distance / double($dbu)}] $feed_note]
 }
 puts "Tree nets at double width: [widen_tree_nets]"
 detailed_placement
@@ -338,8 +354,13 @@ foreach levels {2 1} {
 }
 
 # Delay the earlier of the two clocks at its root until their mean arrivals at the slow corner
-# differ by less than half a buffer. Paths between them are timed in one core period, with the
-# SoC's own 20 ps of port skew already in their uncertainty.
+# differ by less than 2 ps. Paths between them are timed in one core period, with the SoC's own
+# 20 ps of port skew already in their uncertainty. A chain of BUFx4 takes the gap past zero,
+# about 24 ps a buffer, and the buffers' sizes then trim it: at the chain's light load BUFx4 is
+# the slowest of BUFx2 to BUFx6f, and each of the others takes 4 to 9 ps off (route-9's tree
+# database). route-9 stopped the chain within half a buffer and kept 11.0 ps of the gap on the
+# estimate (9.5 ps routed), which took the skew among all flip-flops from 36.7 ps in core_clk
+# alone to 50.7 ps.
 set core_mean [mean_clock_arrival core_clk slow]
 set ctrl_mean [mean_clock_arrival ctrl_clk slow]
 set early [expr {$core_mean < $ctrl_mean ? "core_clk" : "ctrl_clk"}]
@@ -347,9 +368,14 @@ set late [expr {$early eq "core_clk" ? "ctrl_clk" : "core_clk"}]
 set gap [expr {abs($core_mean - $ctrl_mean)}]
 set buffer_delay 24.0
 set inserted 0
-puts [format "Mean clock arrival, slow corner: %s %.1f ps earlier than %s" $early $gap $late]
-while {$gap > $buffer_delay / 2} {
-    set count [expr {max(1, int($gap / $buffer_delay))}]
+proc gap_text {early late gap} {
+    set side [expr {$gap < 0 ? "after" : "before"}]
+    return [format "Mean clock arrival, slow corner: %s %.1f ps %s %s" $early [expr {abs($gap)}] \
+        $side $late]
+}
+puts [gap_text $early $late $gap]
+while {$gap > 2.0} {
+    set count [expr {max(1, round($gap / $buffer_delay))}]
     if {$inserted + $count > 16} {
         error "$early still arrives $gap ps before $late"
     }
@@ -364,9 +390,52 @@ while {$gap > $buffer_delay / 2} {
     set next_gap [expr {[mean_clock_arrival $late slow] - [mean_clock_arrival $early slow]}]
     set buffer_delay [expr {($gap - $next_gap) / $count}]
     set gap $next_gap
-    puts [format "Mean clock arrival, slow corner: %s %.1f ps earlier than %s after %d buffers" \
-        $early $gap $late $inserted]
+    puts "[gap_text $early $late $gap] after $inserted buffers"
 }
+
+# insert_buffer appends a number of its own to each name.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match ${early}_delay_* [$inst getName]]} {
+        lappend delay_buffers $inst
+    }
+}
+if {[llength $delay_buffers] != $inserted} {
+    error "found [llength $delay_buffers] delay buffers on $early, not $inserted"
+}
+set trim_masters {}
+foreach name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f} {
+    lappend trim_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
+}
+set late_mean [mean_clock_arrival $late slow]
+for {set round 0} {$round < 12 && abs($gap) > 2.0} {incr round} {
+    set best ""
+    set best_gap $gap
+    foreach inst $delay_buffers {
+        set master [$inst getMaster]
+        foreach candidate $trim_masters {
+            if {$candidate eq $master} {
+                continue
+            }
+            $inst swapMaster $candidate
+            set trial [expr {$late_mean - [mean_clock_arrival $early slow]}]
+            if {abs($trial) < abs($best_gap)} {
+                set best [list $inst $candidate]
+                set best_gap $trial
+            }
+        }
+        $inst swapMaster $master
+    }
+    if {$best eq "" || abs($gap) - abs($best_gap) < 0.5} {
+        break
+    }
+    lassign $best inst candidate
+    $inst swapMaster $candidate
+    estimate_parasitics -placement
+    set gap [expr {$late_mean - [mean_clock_arrival $early slow]}]
+    puts "[gap_text $early $late $gap] with [$inst getName] as [$candidate getName]"
+}
+estimate_parasitics -placement
 
 report_clock_latency
 report_clock_skew -setup
