@@ -24,6 +24,7 @@ set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
 set skipped 0
+set hold_buffers 0
 foreach name {L R SL other} {
     set flavour($name) 0
 }
@@ -40,6 +41,10 @@ foreach inst [$block getInsts] {
     } elseif {[string match CORE* $type]} {
         incr cells
         set cell_area [expr {$cell_area + $area}]
+        # Hold buffers, named as repair_timing names them (holdN) or as the ECO does
+        if {[regexp {^(hold|eco_hold_)\d+$} [$inst getName]]} {
+            incr hold_buffers
+        }
         if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> name]} {
             incr flavour($name)
         } else {
@@ -54,6 +59,7 @@ if {$cells == 0} {
 }
 puts "Standard cells: $cells (LVT $flavour(L), RVT $flavour(R), SLVT $flavour(SL),\
     other $flavour(other)), $skipped fill and decap cells left out"
+puts "Hold buffers: $hold_buffers of the standard cells"
 
 # Report the utilization of the core
 set core [$block getCoreArea]
