@@ -295,6 +295,15 @@ proc extract_fresh {odb spef} {
     }
 }
 
+# Router V1 cuts too close to a cell's own V1 cut (flow/wires.tcl). Round 1 reroutes their
+# nets with a V1 obstruction over each such cut, clock nets too, and removes the obstructions
+# once routed.
+set v1_conflicts [v1_corner_conflicts $block]
+puts "ECO: [llength $v1_conflicts] router V1 cuts within 23 nm of a cell's own V1 cut, corner to corner"
+foreach conflict $v1_conflicts {
+    puts "  $conflict"
+}
+
 # Rounds of repair, placement, routing and extraction
 time_mode func
 report_corners "Functional mode before the ECO"
@@ -368,7 +377,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         set old [expr {[dict exists $masters $name] ? [dict get $masters $name] : "new"}]
         puts "  $name $old -> [[$inst getMaster] getName]"
     }
-    if {[llength $changed] == 0} {
+    set v1_nets {}
+    if {$round == 1} {
+        foreach conflict $v1_conflicts {
+            set net [$block findNet [lindex $conflict 0]]
+            if {[lsearch -exact $v1_nets $net] < 0} {
+                lappend v1_nets $net
+            }
+        }
+    }
+    if {[llength $changed] == 0 && [llength $v1_nets] == 0} {
         global_route -end_incremental
         puts "ECO round $round: no cell to place or route"
         break
@@ -379,19 +397,21 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # pin beside them loses its access. Every other placed cell is locked meanwhile.
     remove_fillers
     set places [cell_places $block]
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    if {[llength $changed]} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         }
-    }
-    set changed_cells [get_cells [lmap inst $changed {string map {\\ {}} [$inst getName]}]]
-    set_placement_padding -instances $changed_cells -left 1 -right 1
-    detailed_placement
-    set_placement_padding -instances $changed_cells -left 0 -right 0
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+        set changed_cells [get_cells [lmap inst $changed {string map {\\ {}} [$inst getName]}]]
+        set_placement_padding -instances $changed_cells -left 1 -right 1
+        detailed_placement
+        set_placement_padding -instances $changed_cells -left 0 -right 0
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
     }
     check_placement -verbose
     set moved 0
@@ -417,6 +437,23 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             }
         }
     }
+    # Remove the wires of the nets with a V1 cut too close to a cell's own, and bar each such
+    # cut's place to the router
+    set v1_layer [[ord::get_db_tech] findLayer V1]
+    set half [expr {int(0.009 * [$block getDefUnits])}]
+    set v1_blocks {}
+    set round_conflicts [expr {$round == 1 ? [llength $v1_conflicts] : 0}]
+    foreach conflict [lrange $v1_conflicts 0 [expr {$round_conflicts - 1}]] {
+        lassign $conflict - x y
+        lappend v1_blocks [odb::dbObstruction_create $block $v1_layer [expr {$x - $half}] \
+            [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    }
+    foreach net $v1_nets {
+        if {[lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+        puts "ECO round $round: rerouting [$net getName] off a V1 cut too close to a cell's own"
+    }
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -431,6 +468,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     global_route -end_incremental
     foreach name [route_changes $round] {
         dict set routed $name 1
+    }
+    foreach obstruction $v1_blocks {
+        odb::dbObstruction_destroy $obstruction
+    }
+    if {[llength $v1_blocks]} {
+        set left [v1_corner_conflicts $block]
+        if {[llength $left]} {
+            error "ECO round $round: router V1 cuts still within 23 nm of a cell's own V1 cut: $left"
+        }
+        puts "ECO round $round: no router V1 cut within 23 nm of a cell's own V1 cut"
     }
 
     # Count the nets whose wires changed
