@@ -361,7 +361,10 @@ from M4 up (rule ``clock_wide``), which halves their resistance per um.
 Each SRAM is clocked through two BUFx12, one beside the tree buffer that feeds it and one beside
 its clock pin, from the net four levels above the nearest leaf driver. The SRAM is then clocked
 about two buffer delays ahead of the flip-flops around it. The SRAM inputs need 50 ps of hold,
-and the read paths keep their hold from the SRAM's 218 ps from clock to output.
+and the read paths keep their hold from the SRAM's 218 ps from clock to output. A feed that
+spans over 115 um gets a third BUFx12 midway, and its SRAM is clocked one buffer delay later: in
+``route-9`` the far pin of the 125 um feed of ``g_bank[3]`` read 76.6 ps of slew at SS, and that
+of the 111 um feed of ``g_bank[2]`` under 50.3 ps.
 
 Balance
 ^^^^^^^
@@ -375,9 +378,12 @@ more than four loads stays at BUFx12 or above, since a BUFx8 driving a lowest ne
 builder's gave its far pins up to 81 ps of slew at SS.
 
 ``ctrl_clk`` has far fewer sinks than ``core_clk`` and a shallower tree. A chain of BUFx4 cells
-beside its pin delays it until the two clocks' mean arrivals at SS differ by less than half a
-buffer. Paths between the clocks are timed in one core period, with the SoC's own 20 ps of port
-skew already in their uncertainty.
+beside its pin delays it, about 24 ps a cell, until its mean arrival at SS lies past
+``core_clk``'s, and the chain's cell sizes then trim the gap to under 2 ps on the estimate. At
+the chain's light load BUFx4 is the slowest of BUFx2 to BUFx6f, and each of the others takes 4
+to 9 ps off. Each round swaps the one cell whose new size brings the two means closest. Paths
+between the clocks are timed in one core period, with the SoC's own 20 ps of port skew already
+in their uncertainty.
 
 The budget is for the spread of the flip-flops' clock arrivals at SS, against the aim of
 45.5 ps (5% of the period):
@@ -388,8 +394,8 @@ Part                                               SS
 H-tree and groups, after balance                   20 ps
 Leaf driver delay, 8 to 32 flip-flops              8 ps
 Wire within a leaf of 30 um                        3 ps
-Balance of the two clocks                          12 ps
-Total                                              43 ps
+Balance of the two clocks, and routing's shift    5 ps
+Total                                              36 ps
 =================================================  ========
 
 Hold
@@ -408,41 +414,45 @@ input's setup at SS.
 Measured tree
 ^^^^^^^^^^^^^
 
-The figures below were measured by ``scripts/report_clock_tree.tcl`` on run ``route-8`` (commit
-604e91b) with parasitics extracted from the routed layout, on the final database before the ECO,
+The figures below were measured by ``scripts/report_clock_tree.tcl`` on run ``route-10`` (commit
+c25ba87) with parasitics extracted from the routed layout, on the final database before the ECO,
 which holds the clock network. Arrivals are taken midway between the early and the late
 analysis, so the derates do not count as skew.
 
 =========  =============  ==================  ==========  ==========  ==============
 Clock      Clock buffers  Root delay buffers  SRAM pins   Leaf gates  Levels to flop
 =========  =============  ==================  ==========  ==========  ==============
-core_clk   200            0                   10          417         8
+core_clk   204            0                   10          417         8
 ctrl_clk   16             5                   0           28          11
 =========  =============  ==================  ==========  ==========  ==============
 
 Clock buffers count every buffer of the tree but the ten beside the SRAM clock pins: the trunk,
-the H-tree and its copies, the groups, the ungated leaves and the SRAM feeds.
+the H-tree and its copies, the groups, the ungated leaves, the SRAM feeds and the one midway
+buffer on the feed of ``g_bank[3]``.
 
 ====================================  ===============  ===============
 Figure                                SS               FF
 ====================================  ===============  ===============
-``core_clk`` insertion, mean and max  282 ps, 300 ps   174 ps, 192 ps
-``ctrl_clk`` insertion, mean and max  300 ps, 307 ps   180 ps, 187 ps
-Skew among all flip-flops             42.3 ps          30.3 ps
-``ctrl_clk`` mean after ``core_clk``  17.7 ps          5.6 ps
-Bank SRAMs ahead of the flip-flops    86.8 ps          50.8 ps
-Codebook SRAMs ahead of flip-flops    87.7 ps          54.1 ps
+``core_clk`` insertion, mean and max  282 ps, 305 ps   175 ps, 195 ps
+``ctrl_clk`` insertion, mean and max  288 ps, 296 ps   172 ps, 180 ps
+Skew among all flip-flops             36.9 ps          37.7 ps
+``ctrl_clk`` mean after ``core_clk``  5.5 ps           -3.1 ps
+Bank SRAMs ahead of the flip-flops    83.3 ps          48.6 ps
+Codebook SRAMs ahead of flip-flops    89.2 ps          56.0 ps
 ====================================  ===============  ===============
 
-The gated flip-flops of ``core_clk`` spread over 28.2 ps at SS. The rest of the skew is the
-ungated leaves (up to 299.8 ps) and the balance of the two clocks, which the estimate at the tree
-step set within 12 ps and routing moved to 17.7 ps.
+The gated flip-flops of ``core_clk`` spread over 31.0 ps at SS and the ungated ones over 26.7 ps.
+The balance of the two clocks was 0.3 ps on the estimate at the tree step, and routing moved
+``ctrl_clk`` 5.2 ps later, as it did by 5 to 6 ps in ``route-7`` and ``route-8``. The SRAM
+clock pins arrive between 186.9 ps and 223.9 ps at SS; the latest is ``g_bank[3]``, behind its
+midway buffer.
 
 SRAM clocks
 ~~~~~~~~~~~
 
 All SRAM slacks are estimates, because the SRAM models are typical-only and are timed through a
-10% derate. On the same database of ``route-8``:
+10% derate. On the final database of ``route-8`` (commit 604e91b), whose SRAMs were clocked as
+above but without the midway buffer:
 
 =====================  ========  =======  ========  =======
 Paths                  Setup SS  Hold SS  Setup FF  Hold FF
@@ -453,12 +463,25 @@ Into the codebook      406 ps    88 ps    597 ps    14 ps
 Out of the codebook    419 ps    67 ps    527 ps    113 ps
 =====================  ========  =======  ========  =======
 
-On that database, 7 pins of the tree read over the 60 ps clock-path limit at SS (worst 71.1 ps),
-6 at typical and 5 at FF. All are group buffers on one of the builder's lowest nets,
-``clkbuf_4_8_0_clknet_trunk_core_clk`` (BUFx16f, 11 groups up to 48 um away), which the split
-above did not reach because one of its loads is a builder's dummy load (``runs/route_7.rst``).
-With dummy loads counted (commit c57d2ae, run ``route-9``) every lowest net read under the limit,
-and the one pin over it was the far end of the 110 um feed of ``g_bank[3]`` (76.6 ps at SS).
+On the final database of ``route-10``, no pin of the tree reads over the 60 ps clock-path limit
+at any corner: the worst is 57.2 ps at SS, 53.6 ps at typical and 54.2 ps at FF, all at the input
+of ``clkgroup_core_clk_140`` on one of the builder's lowest nets. The worst SRAM clock buffer
+input reads 43.8 ps at SS (``g_bank[2]``, 111 um from its feed). The earlier runs are in
+``runs/route_7.rst``: in ``route-8`` a lowest net of 11 groups that the split had not reached
+(71.1 ps), and in ``route-9`` the 125 um feed of ``g_bank[3]`` before it had a midway buffer
+(76.6 ps).
+
+Power
+~~~~~
+
+The tree gated at the leaves costs clock power. On the sustained workload sign-off read 5.07 mW
+in the clock network of ``route-10`` against 3.93 mW in ``route-6``, whose tree had 110 ICGx1
+gates, and 76.03 mW in all against 75.01 mW, although the block lost 3,507 cells, most of them
+hold buffers. The 445 leaf gates are ICGx8DC (5.7 fF of clock input each at SS, about 2.5 pF in
+all, against 0.23 pF for 110 ICGx1), and the 150 group buffers and the builder's nets at double
+width add to the clock's load. A leaf of fewer flip-flops could take ICGx5 (2.1 fF), at the
+cost of leaf delay that varies more with load (1.0 ps a fF against 0.6, see the table under
+Leaves); that has not been tried.
 
 Clock slew
 ~~~~~~~~~~

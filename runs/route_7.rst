@@ -54,6 +54,12 @@ cts-t21    route-7's fixes (below)                             38.4 / -      483
 cts-t22    route-8's fix (below)                               -             -           commit c57d2ae, 7 nets
                                                                                          shared (4 before), run as
                                                                                          route-9
+cts-t23    route-9's fixes (below): a buffer midway on SRAM    -             -           stopped: insert_buffer had
+           feeds, and the delay chain's cells trimmed                                    numbered the chain's names
+cts-t24    cts-t23 with the chain's cells found by name        -             -           no size slowed the chain;
+                                                                                         repair stopped on EST-0104
+cts-t25    The chain past the gap, then trimmed faster, with   38.3 / -      610, 1,042  gap 0.3 ps; commit d033e77,
+           the estimate redone after each swap                                           run as route-10
 =========  ==================================================  ============  ==========  ============================
 
 Two trials left the builder unchanged: ``-num_static_layers 5`` and
@@ -193,8 +199,73 @@ its earliest flip-flops at 258.4 ps setting the spread, where ``core_clk``'s alo
 36.7 ps. In ``route-7`` and ``route-8`` it stopped at five buffers with ``ctrl_clk`` 9.8 and
 11.8 ps late on the estimate, and 15.3 and 17.7 ps late on the routed layout.
 
-The next steps are therefore a feed buffer midway on an SRAM feed over about 60 um, and a
-balance of the two clocks finer than half a BUFx4. Neither has been tried.
+The next steps were therefore a feed buffer midway on a long SRAM feed, and a balance of the
+two clocks finer than half a BUFx4. Commit d033e77 carries both (``route-10`` below).
 
-What was not measured: power, sign-off, the port skew and the ECO's time of the new tree, since
-no run reached sign-off; and the tree at typical except the slew.
+Neither ``route-7``, ``route-8`` nor ``route-9`` reached sign-off, so their power, port skew and
+ECO time were not measured.
+
+route-10
+--------
+
+Commit d033e77 gives an SRAM feed that spans over 115 um a third BUFx12 midway, and balances the
+two clocks by the delay chain's cell sizes as well as its length. The chain of BUFx4 on
+``ctrl_clk`` now runs past the gap (five cells, 13.2 ps past), and two of its cells were then
+made faster (BUFx3, then BUFx2), which left 0.3 ps on the estimate (cts-t25). Only
+``g_bank[3]`` (125 um) got a midway buffer.
+
+``route-10`` is ``make signoff`` of commit c25ba87 (d033e77 with the hold-buffer count added to
+``check_cells.tcl``) from a clean clone, as above: 1 h 50 min, 24.2 GB peak. The tree step added
+587 hold buffers in the functional repair and 23 in the shift mode's, and global routing 432,
+with no overflow. Detailed routing took 30 min to 0 markers, and the final report read setup
++34.5 ps at SS with TNS 0, at 55.1% utilization and 50,023 cells. The ECO took 47 min in two
+rounds: 58 hold buffers and 2 resized cells in the first, and a BUFx2 on each of three shift-mode
+inputs in the second (``ctrl_reset``, ``u_control.s_axil_rvalid`` and ``s_axil_arready``, 8.6
+to 9.8 ps), after which sessions of their own read hold at FF at +11.0 ps in both modes.
+
+The project's scripts on its routed database (``6_final.odb`` with ``6_final.spef``, before
+the ECO):
+
+=========================================  ==========================  ==========================
+Figure                                     route-9                     route-10
+=========================================  ==========================  ==========================
+Skew among flip-flops, SS and FF           50.7 and 45.9 ps            36.9 and 37.7 ps
+Skew among core_clk flip-flops, SS         36.7 ps                     36.9 ps
+ctrl_clk mean after core_clk mean, SS/FF   -9.5 ps / -               5.5 / -3.1 ps
+Clock-path pins over 60 ps, SS / TT / FF   1 / 1 / 1                   0 / 0 / 0
+Worst clock-path pin, SS / TT / FF         76.6 / 71.6 / 69.5 ps       57.2 / 53.6 / 54.2 ps
+Hold buffers, tree step and global route   653 and 456                 610 and 432
+=========================================  ==========================  ==========================
+
+The worst pin is the input of ``clkgroup_core_clk_140`` on one of the builder's lowest nets, and
+the worst SRAM clock buffer input now reads 43.8 ps (``g_bank[2]``). ``ctrl_clk`` moved 5.2 ps
+later from the estimate to the routed layout, as in ``route-7`` and ``route-8``.
+
+Sign-off read SIGNOFF FAIL on one item, ``drc``: the deck, on the 65 of the die's 322 windows
+that it draws, found one marker of V1.S.2 (corner-to-corner spacing of two V1 cuts with an M2
+end-cap, 23 nm) at (74.58, 91.43) um. Detailed routing had reached the clock pin of the
+ICGx8DC ``g_lane[0].u_lane.u_coefficient_gate.u_icg_leaf_12`` through M1, with a V1 cut 10 nm
+across and 18 nm up from the cell's own V1 cut on that pin's M2. The technology LEF gives the
+router 18 nm of V1 spacing. Release 1.1 used no ICGx8DC, whose clock pin is drawn on M2 with V1
+cuts inside the cell. A scan of every router V1 cut against the cells' own V1 cuts on the
+whole routed layout found this cut and no other, and none in ``route-6``; the router's own cuts
+had none among themselves. Every other item passed, and the sign-off's figures were:
+
+=========================================  ==========================  ==========================
+Figure                                     route-6                     route-10
+=========================================  ==========================  ==========================
+Power on the sustained workload            75.01 mW                    76.03 mW
+Clock network's power                      3.93 mW                     5.07 mW
+Switching power                            7.14 mW                     8.21 mW
+Combinational and sequential power         8.50 and 3.66 mW            8.37 and 3.67 mW
+Leakage                                    1.36 mW                     1.35 mW
+Placed cells                               53,593                      50,086
+Cell area                                  7,268 um2                   7,156 um2
+Signal wire                                299,219 um                  295,787 um
+Setup at SS                                +34.5 ps                    +34.5 ps
+Hold at FF, func and shift                 +10.7 and +9.7 ps           +11.0 and +11.0 ps
+=========================================  ==========================  ==========================
+
+Commit c698e86 makes the ECO's first round find such cuts, bar each one's place with a V1
+obstruction, reroute its net (here a clock group net), remove the obstruction and scan again.
+

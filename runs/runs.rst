@@ -60,6 +60,8 @@ cts-t21              clock tree        2                                        
 route-8              ECO, stopped      2       49,916  +36.9      0                0         0    skew 42.3 ps, 7 pins > 60 ps
 cts-t22              clock tree        2                                                          7 nets shared
 route-9              ECO, stopped      2       50,088  +35.0      0                0         0    skew 50.7 ps, 1 pin > 60 ps
+cts-t25              clock tree        2                                                          clocks 0.3 ps apart
+route-10             GDS, sign-off     2       50,086  +34.5      0         +11.0  0         1    7,156 (cells), 55.1%, FAIL
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -85,4 +87,4 @@ Records:
 * :doc:`tree_diagnosis`: the hold buffers and the clock skew of ``route-6``, by stage, path
   kind, clock branch and clock gate.
 * :doc:`route_7`: the clock tree gated at the leaves, its trials and the clean runs of its
-  commits (``cts-t1`` to ``cts-t22``, ``route-7``, ``route-8``, ``route-9``).
+  commits (``cts-t1`` to ``cts-t25``, ``route-7`` to ``route-10``).

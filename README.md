@@ -67,28 +67,33 @@ two-buffer trunk to the groups alone. Hold repair may use the HB delay cells. Th
 specification's clock tree section gives the plan and the measured tree, `doc/design_review.rst`
 (DR15 to DR18) its review, and `runs/route_7.rst` the 20 trials and the clean runs.
 
-It is not released, because the clean run of commit 604e91b (`route-8`) has 7 clock-path pins
-over the 60 ps limit at SS on its routed layout (worst 71.1 ps, 65.8 ps at TT, 65.5 ps at FF),
-all on one of the builder's lowest nets, of 11 groups. Commit c57d2ae lets the split that
-shares such nets reach it. Its clean run `route-9` brought every such net under the limit, but
-left one pin over it at the end of a 110 um SRAM feed (76.6 ps at SS), and its two clocks came
-out 9.5 ps apart the other way, so its skew read 50.7 ps. Neither run reached sign-off:
-`route-8` was stopped in the ECO's second round so that `route-9` had the memory, and `route-9`
-once its routed database had been measured. Their power was therefore not measured. Release 1.1
-(commit 60166b0) stays the release, and the flow on main builds the new tree.
+It is not released yet. The clean runs of commits 83dd4fb, 604e91b and c57d2ae (`route-7` to
+`route-9`) each left clock-path pins over the 60 ps limit (a lowest net of the builder, then a
+125 um SRAM feed) and were stopped before sign-off. Commit d033e77 gives long SRAM feeds a
+midway buffer and balances the two clocks to 0.3 ps on the estimate. Its clean run `route-10`
+(commit c25ba87) met every clock-path limit and the skew, hold-buffer and cell aims, but missed
+the power aim, and sign-off read SIGNOFF FAIL on one DRC marker: a V1 cut of the router 10 x 18
+nm from an ICGx8DC's own V1 cut, where the deck wants 23 nm corner to corner (V1.S.2). Commit
+c698e86 makes the ECO reroute any such net; its clean run has not finished. Release 1.1
+(commit 60166b0) stays the release.
 
-| Figure | `route-6`, release 1.1 | `route-8`, commit 604e91b |
+| Figure | `route-6`, release 1.1 | `route-10`, commit c25ba87 |
 |---|---|---|
-| Skew among flip-flops at SS (aim 45.5 ps) | 92.4 ps (55.8 ps at FF) | 42.3 ps (30.3 ps at FF) |
-| core_clk insertion at SS, mean and max | 306, 360 ps | 282, 300 ps |
-| Hold buffers: tree step, global route, ECO | 2,573, 834, 28 (3,435) | 483, 453, 19 and 3 (stopped) |
-| Placed cells | 53,593 after the ECO | 49,916 before the ECO |
-| Utilization | 55.5% | 55.0% before the ECO |
-| Setup at SS | +34.5 ps (sign-off) | +36.9 ps (final report) |
-| Hold at FF after the ECO's first round, func and shift | +10.7, +9.7 ps (sign-off, after two rounds) | +11.1, +8.3 ps (second round stopped) |
-| Clock-path pins over 60 ps, SS, TT, FF | 0, 0, 0 | 7, 6, 5 (worst 71.1 ps) |
-| Detailed routing at 8 threads | 1 h 9 min | 31 min |
-| Power on the sustained workload | 75.0 mW (clock network 3.9 mW) | not measured |
+| Skew among flip-flops at SS (aim 45.5 ps) | 92.4 ps (55.8 ps at FF) | 36.9 ps (37.7 ps at FF) |
+| core_clk insertion at SS, mean and max | 306, 360 ps | 282, 305 ps |
+| Hold buffers: tree step, global route, ECO (aim about 1,700) | 2,573, 834, 28 (3,435) | 610, 432, 61 (1,103) |
+| Placed cells (aim under 53,593) | 53,593 | 50,086 |
+| Utilization | 55.5% | 55.1% |
+| Setup at SS | +34.5 ps | +34.5 ps |
+| Hold at FF, func and shift | +10.7, +9.7 ps | +11.0, +11.0 ps |
+| Clock-path pins over 60 ps, SS, TT, FF | 0, 0, 0 (worst 42.6 ps) | 0, 0, 0 (worst 57.2 ps) |
+| Power on the sustained workload (aim under 75.0 mW) | 75.0 mW, clock network 3.9 mW | 76.0 mW, clock network 5.1 mW |
+| Detailed routing, ECO at 8 threads | 1 h 9 min, 1 h 12 min | 30 min, 47 min |
+| `make signoff` | 3 h 6 min | 1 h 50 min |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: one V1.S.2 marker |
+
+All figures of `route-10` are sign-off's or the project's scripts' (`runs/route_7.rst`); the
+tree figures are on the routed database before the ECO, which holds the clock network.
 
 ## Targets
 
@@ -147,15 +152,12 @@ Open:
   take). The conditions that keep them harmless are checked in every bench run by
   `scripts/check_survivors.sh`, which the mutant draw cannot run (`doc/test_plan.rst`).
 - No hand-off view has been loaded into a chip-level run.
-- The clock tree on main (commits 83dd4fb to c57d2ae) is not signed off. Its clean run of
-  commit 604e91b (`route-8`) met the skew, hold-buffer and cell aims before its ECO, but 7
-  clock-path pins read over 60 ps on one lowest net of the tree builder. The builder stops its
-  H-tree at 15 sinks a region, so its lowest nets span about 40 x 40 um, and a net of 11 or 12
-  groups is over the limit at its far pins whatever drives it. Commit c57d2ae (`route-9`) fixed
-  those nets but left one SRAM feed's far pin at 76.6 ps, and a balance of the two clocks to
-  half a BUFx4 that let the skew reach 50.7 ps. The next steps, untried, are a buffer midway on
-  long SRAM feeds and a finer balance of the two clocks (`runs/route_7.rst`). The new tree's
-  power, sign-off and ECO time have not been measured.
+- The clock tree on main (commits 83dd4fb on) is not signed off. Its clean run `route-10`
+  (commit c25ba87) met every limit but one DRC marker (V1.S.2, a router V1 cut too close to an
+  ICGx8DC's own), which commit c698e86 makes the ECO reroute; that commit's clean run has not
+  finished. The power aim is missed: 76.0 mW against 75.0 mW, with the clock network at 5.1 mW
+  against 3.9 mW, mostly the 445 ICGx8DC leaf gates' clock input (the specification's clock
+  tree section). Smaller gates on small leaves have not been tried.
 
 Rebuild cost: `make signoff` of `route-6` took 3 h 6 min at 8 threads: 1 h 35 min to the final
 report (1 h 9 min of it in detailed routing), 1 h 12 min in the ECO, 2 minutes for the views and
