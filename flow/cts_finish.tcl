@@ -123,12 +123,15 @@ foreach entry $depths {
 }
 puts "Leaf drivers given a level of their own: $filled"
 
-# Share each of the builder's lowest nets that drives more than eight group buffers with a copy
+# Share each of the builder's lowest nets that drives more than six group buffers with a copy
 # of its driver beside it, fed from the driver's own input, which takes the half of the loads
 # farther from the driver. In route-7 the far pins of such nets read 68.7 ps of slew at SS on
 # the routed layout with a BUFx16f driving 11 groups, and 65.1 ps with a BUFx24. The builder's
-# dummy loads (clkload*) on such a net count with the groups, since in route-8 one of them kept
-# that net of 11 groups whole, and its far pins read 71.1 ps.
+# dummy loads (clkload*) on such a net do not stop the split, since in route-8 one of them kept
+# that net of 11 groups whole, and its far pins read 71.1 ps. With ICGx5 leaves the balance
+# below makes more group buffers BUFx16f or BUFx24 (2.3 fF of input against 0.8 for BUFx8), and
+# a net of seven groups then read 86.6 ps on the placement estimate (trial cts-t28), where the
+# same net read 80.6 ps in cts-t25 and 57.2 ps on route-10's routed layout.
 set copies 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -147,7 +150,7 @@ foreach net [$block getNets] {
             incr others
         }
     }
-    if {$groups <= 8 || $others} {
+    if {$groups <= 6 || $others} {
         continue
     }
     set halves [split_loads $loads [expr {([llength $loads] + 1) / 2}] [expr {1000 * $dbu}]]
@@ -270,6 +273,43 @@ read_sdc $::env(TREE_SDC_FILE)
 # functional period it would only draw buffers onto the enable tree. Time its hold alone.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
+
+# Give each leaf the smaller clock gate ICGx5 where its flip-flops' clock pins then read at most
+# 45 ps of slew at SS on the placement estimate (about 50 ps routed; in route-10 the routed leaf
+# pins read 11% over the estimate). ICGx8DC takes 6.2 fF of clock at its input and ICGx5 2.3 fF.
+# With ICGx8DC on all 417 large leaves, route-10's clock network drew 5.07 mW on the sustained
+# workload against 3.93 mW for route-6's 110 ICGx1, and on the tree step's estimate ICGx5 on
+# every leaf took the clock network from 5.13 to 3.56 mW (trial cts-t26), but its widest leaves
+# read up to 53 ps there.
+proc leaf_gate_slew {gate} {
+    set worst 0.0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+set small_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set downsized 0
+set kept 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "ICGx8DC_ASAP7_75t_L"} {
+        continue
+    }
+    $inst swapMaster $small_gate
+    if {[leaf_gate_slew $inst] <= 45.0} {
+        incr downsized
+    } else {
+        $inst swapMaster $master
+        incr kept
+    }
+}
+estimate_parasitics -placement
+puts "Leaf gates: $downsized ICGx8DC made ICGx5, $kept kept"
 
 # Balance the two levels above the leaf drivers by size. The builder's nets at these levels
 # span a branch each, and their far loads arrived up to 30 ps after the near ones. Each pass

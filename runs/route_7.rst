@@ -60,7 +60,21 @@ cts-t24    cts-t23 with the chain's cells found by name        -             -  
                                                                                          repair stopped on EST-0104
 cts-t25    The chain past the gap, then trimmed faster, with   38.3 / -      610, 1,042  gap 0.3 ps; commit d033e77,
            the estimate redone after each swap                                           run as route-10
+cts-t26    ICGx5 on every leaf                                 33.0 / -      473         clock 3.56 mW (5.13 in
+                                                                                         cts-t25); leaf pins 53 ps
+cts-t27    ICGx5 on every leaf, leaves within 20 um and of     34.1 / -      576         clock 3.93 mW; merged
+           at most 24 flops after merging                                                leaves up to 42 um, 60 ps
+cts-t28    ICGx8DC made ICGx5 where the leaf's pins then read  33.0 / -      490         clock 3.81 mW; a lowest
+           at most 45 ps (384 of 442)                                                    net of the builder 86.6 ps
+cts-t29    cts-t28, and lowest nets of over six groups shared  29.4 / -      565         clock 3.82 mW; 14 nets
+                                                                                         shared
 =========  ==================================================  ============  ==========  ============================
+
+From cts-t26 on, the clock network's power is OpenROAD's ``report_power`` at typical on the
+tree step's placement estimate, with the clocks propagated and an input activity of 0.1. It read
+5.13 mW for cts-t25 and 3.83 mW for ``route-6``'s tree database, against sign-off's 5.07 and 3.93
+mW on the sustained workload of the routed layouts. The leaf pins' slew in those rows is the
+same placement estimate at SS, which read 34.3 ps where ``route-10``'s routed layout read 38.1 ps.
 
 Two trials left the builder unchanged: ``-num_static_layers 5`` and
 ``configure_cts_characterization -max_slew 45``. With ``-sink_clustering_levels 2`` the tree was
