@@ -43,15 +43,19 @@ sign-off covers the skew up to that figure. A larger skew is not covered, and th
 view does not show these internal paths to the SoC.
 
 The insertion delay from each clock port to the block's flip-flops was measured on run
-``route-6`` with parasitics extracted from its routed layout (``scripts/report_clock_tree.tcl``).
-Arrivals are taken midway between the early and the late analysis, so the derates do not count.
+``route-11`` (release 1.2, commit c698e86) with parasitics extracted from its routed layout
+(``scripts/report_clock_tree.tcl``). Arrivals are taken midway between the early and the late
+analysis, so the derates do not count.
 
 ==========  ===========  ==========  ===========  ==========
 Clock       Mean at SS   Max at SS   Mean at FF   Max at FF
 ==========  ===========  ==========  ===========  ==========
-core_clk    306 ps       360 ps      186 ps       217 ps
-ctrl_clk    312 ps       317 ps      185 ps       190 ps
+core_clk    282 ps       305 ps      175 ps       195 ps
+ctrl_clk    288 ps       296 ps      172 ps       180 ps
 ==========  ===========  ==========  ===========  ==========
+
+The flip-flops of both clocks spread over 36.9 ps at SS and 37.7 ps at FF. The SRAMs are clocked
+ahead of them (the specification's clock tree section).
 
 Balance the SoC's tree so that the registers that face the block's ports are clocked with the
 block's mean arrival, because every port budget below counts from that arrival.
@@ -59,9 +63,9 @@ block's mean arrival, because every port budget below counts from that arrival.
 Both Liberty views also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 ``core_clk`` and ``ctrl_clk``, which a chip-level tree builder can take as the pins' insertion
 delay. Note that these arcs come from the timing model's own analysis, with the constraints'
-derates read, and differ from the table. On the views of ``route-6`` the first entry of each
-table reads 201 ps (min) to 359 ps (max) on ``core_clk`` and 286 to 317 ps on ``ctrl_clk`` in the
-SS view, and 125 to 217 ps and 172 to 189 ps in the FF view. Each view is written in a session
+derates read, and differ from the table. On the views of ``route-11`` the first entry of each
+table reads 175 ps (min) to 306 ps (max) on ``core_clk`` and 258 to 297 ps on ``ctrl_clk`` in the
+SS view, and 112 to 197 ps and 152 to 181 ps in the FF view. Each view is written in a session
 that has read only its own corner's Liberty, so the FF view carries FF delays.
 
 In scan shift both clocks run at 250 MHz.

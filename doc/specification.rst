@@ -353,8 +353,9 @@ second buffer's net (``-clk_nets``), and leaves the nets below the group buffers
 The builder stops its H-tree where a region holds 15 sinks or fewer, so each of its lowest
 nets drives up to 15 group buffers across about 40 x 40 um. Their far pins read up to 86 ps of
 slew at SS on global routing's estimate, most of it from M5's resistance (19 ohm/um). Each such
-net of more than eight groups gives the half of its loads farther from the driver to a copy of
-the driver beside it, fed from the driver's own input, so no load changes level. The builder's
+net of more than six groups (more than eight in release 1.2) gives the half of its loads farther
+from the driver to a copy of the driver beside it, fed from the driver's own input, so no load
+changes level. The builder's
 nets, the copies' nets and the SRAM feeds below are routed at double width and double spacing
 from M4 up (rule ``clock_wide``), which halves their resistance per um.
 
@@ -416,7 +417,8 @@ Measured tree
 
 The figures below were measured by ``scripts/report_clock_tree.tcl`` on run ``route-10`` (commit
 c25ba87) with parasitics extracted from the routed layout, on the final database before the ECO,
-which holds the clock network. Arrivals are taken midway between the early and the late
+which holds the clock network. On release 1.2 (run ``route-11``, commit c698e86), whose flow
+differs only in the ECO, ``make signoff`` read the same figures on the final layout. Arrivals are taken midway between the early and the late
 analysis, so the derates do not count as skew.
 
 =========  =============  ==================  ==========  ==========  ==============
@@ -475,13 +477,19 @@ Power
 ~~~~~
 
 The tree gated at the leaves costs clock power. On the sustained workload sign-off read 5.07 mW
-in the clock network of ``route-10`` against 3.93 mW in ``route-6``, whose tree had 110 ICGx1
-gates, and 76.03 mW in all against 75.01 mW, although the block lost 3,507 cells, most of them
-hold buffers. The 445 leaf gates are ICGx8DC (5.7 fF of clock input each at SS, about 2.5 pF in
-all, against 0.23 pF for 110 ICGx1), and the 150 group buffers and the builder's nets at double
-width add to the clock's load. A leaf of fewer flip-flops could take ICGx5 (2.1 fF), at the
-cost of leaf delay that varies more with load (1.0 ps a fF against 0.6, see the table under
-Leaves); that has not been tried.
+in the clock network of release 1.2 (``route-11``) against 3.93 mW in ``route-6``, whose tree had
+110 ICGx1 gates, and 76.03 mW in all against 75.01 mW, although the block lost 3,507 cells, most
+of them hold buffers. The 445 leaf gates are ICGx8DC (5.7 fF of clock input each at SS, about
+2.5 pF in all, against 0.23 pF for 110 ICGx1), and the 150 group buffers and the builder's nets at
+double width add to the clock's load.
+
+Since commit 0474a9d the flow makes each ICGx8DC leaf gate an ICGx5 (2.1 fF at SS) where the
+leaf's clock pins then read at most 45 ps of slew at SS on the placement estimate, after the tree
+is built and before the balance, so that the balance evens out the slower gates. The widest
+leaves keep ICGx8DC (58 of 442 in trial cts-t29). The balance then sizes more group buffers up,
+and the builder's lowest nets of over six groups are shared with a copy of their driver. On the
+tree step's estimate this took the clock network from 5.13 to 3.82 mW and the skew from 38.3 to
+29.4 ps (``runs/route_7.rst``). It is not yet measured on a routed layout.
 
 Clock slew
 ~~~~~~~~~~

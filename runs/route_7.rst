@@ -283,3 +283,41 @@ Hold at FF, func and shift                 +10.7 and +9.7 ps           +11.0 and
 Commit c698e86 makes the ECO's first round find such cuts, bar each one's place with a V1
 obstruction, reroute its net (here a clock group net), remove the obstruction and scan again.
 
+route-11
+--------
+
+``route-11`` is ``make signoff`` of commit c698e86 from a clean clone, as above: 1 h 59 min,
+24.2 GB peak, exit status 0, with trials at the tree step running beside it. Everything up to
+the final report repeated ``route-10``: the same hold buffers (587 + 23 at the tree step, 432 at
+global routing), 0 router markers, setup +34.5 ps, and the same tree figures. Detailed routing
+took 34 min. The ECO's first round found the one V1 cut of ``route-10`` and no other, barred
+its place, rerouted ``clknet_group_core_clk_54`` with the round's 118 other nets to 0 markers,
+and its scan then found none. The second round again buffered the three shift-mode inputs. The
+ECO took 49 min for 63 cells, and sessions of their own then read hold at FF at +10.7 ps in both
+modes.
+
+``signoff run --record`` read SIGNOFF PASS (27 passed, lock, frozen, antenna, rebuilt, levels,
+faults and record not applicable), and the project's 14 steps passed. ``signoff run --release``
+on the same build read SIGNOFF PASS (28 passed, lock, frozen, antenna, rebuilt, levels and
+faults not applicable).
+
+=========================================  ==========================  ==========================
+Figure                                     route-6, release 1.1        route-11, release 1.2
+=========================================  ==========================  ==========================
+Skew among flip-flops, SS and FF           92.4 and 55.8 ps            36.9 and 37.7 ps
+Clock-path pins over 60 ps, SS / TT / FF   0 / 0 / 0                   0 / 0 / 0
+Worst clock-path pin, SS / TT / FF         42.6 / 33.2 / 31.6 ps       57.2 / 53.6 / 54.2 ps
+Hold buffers in the final layout           3,435                       1,103
+Placed cells                               53,593                      50,086
+Power on the sustained workload            75.01 mW                    76.03 mW
+Clock network's power                      3.93 mW                     5.07 mW
+Setup at SS                                +34.5 ps                    +34.5 ps
+Hold at FF, func and shift                 +10.7 and +9.7 ps           +10.7 and +10.7 ps
+Port skew (sign-off's figure)              -                           22.5 ps
+Sign-off's DRC markers judged              0                           0
+=========================================  ==========================  ==========================
+
+The skew, hold-buffer and cell aims are met. The power aim (under 75.0 mW) is missed by 1.0 mW,
+through the clock network: the trials cts-t26 to cts-t29 above trace it to the leaf gates'
+clock input and try smaller gates, and commit 0474a9d carries cts-t29.
+

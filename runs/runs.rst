@@ -62,6 +62,8 @@ cts-t22              clock tree        2                                        
 route-9              ECO, stopped      2       50,088  +35.0      0                0         0    skew 50.7 ps, 1 pin > 60 ps
 cts-t25              clock tree        2                                                          clocks 0.3 ps apart
 route-10             GDS, sign-off     2       50,086  +34.5      0         +11.0  0         1    7,156 (cells), 55.1%, FAIL
+cts-t26 to cts-t29   clock tree        2                                                          clock 3.56 to 3.93 mW
+route-11             GDS, sign-off     2       50,086  +34.5      0         +10.7  0         0    7,156 (cells), 55.1%, PASS
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -87,4 +89,4 @@ Records:
 * :doc:`tree_diagnosis`: the hold buffers and the clock skew of ``route-6``, by stage, path
   kind, clock branch and clock gate.
 * :doc:`route_7`: the clock tree gated at the leaves, its trials and the clean runs of its
-  commits (``cts-t1`` to ``cts-t25``, ``route-7`` to ``route-10``).
+  commits (``cts-t1`` to ``cts-t29``, ``route-7`` to ``route-11``).

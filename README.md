@@ -10,95 +10,80 @@ receive channels (eight virtual channels), and the SoC carries eight of them.
 
 <img src="doc/images/routed.png" alt="Routed block" width="560">
 
-The picture shows the routed block of run `route-6` (west on the left, supply nets hidden).
+The picture shows the routed block of run `route-11` (west on the left, supply nets hidden).
 Flip-flops are coloured by unit: lanes green, phasor rotator yellow, result store cyan,
 corner-turn writer magenta, reader red, codebook dark green, control purple, frame control blue.
 Other logic is grey. The codebook SRAMs sit against the north edge and the corner-turn banks in
 two rows in the east, with the bank data registers in the channels between facing banks.
 
-## Release 1.1: SIGNOFF PASS
+## Release 1.2: SIGNOFF PASS
 
-Release 1.1 is commit 60166b0. Its run `route-6` is one uninterrupted `make signoff` of that
-commit from a clean clone (build/ an empty link under /var/cache, HOME empty, 8 threads, no other
-router on the machine): 3 h 6 min, 25.1 GB peak, exit status 0. `signoff run --record` read
-SIGNOFF PASS (27 passed, the rest not applicable), `signoff run --release` on the same build
-read SIGNOFF PASS (28 passed), and the project's own 14 steps passed. `signoff/pending` is
-empty. The record is `runs/route_6.rst`; the figures are in `runs/signoff.csv`.
+Release 1.2 is commit c698e86. Its run `route-11` is one uninterrupted `make signoff` of that
+commit from a clean clone (build/ an empty link under /var/cache, HOME empty, 8 threads, with
+trials of the tree step and one of global routing at 4 threads beside it): 1 h 59 min, 24.2 GB
+peak, exit status 0. `signoff run --record` read SIGNOFF PASS (27 passed, the rest not
+applicable), `signoff run --release` on the same build read SIGNOFF PASS (28 passed), and the
+project's own 14 steps passed. `signoff lock` reads LOCK PASS, and `signoff/pending` is empty.
+The record is `runs/route_7.rst`; the figures are in `runs/signoff.csv`.
 
-Release 1.1 changes the clock tree, the global route step's margins and the post-route ECO, each
-where its cause lies (`runs/route_4.rst`, `runs/route_6.rst`):
+Release 1.2 changes the flow only: the RTL, the limits and the testbench are those of release
+1.1 (commit 60166b0, `route-6`, `runs/route_6.rst`). Its clock tree is planned from the causes
+that `runs/tree_diagnosis.rst` found in `route-6`: the tree builder's balance buffers between
+gated domains (the main cause of 92.4 ps of skew), the SRAMs' own hold time, and short paths
+that cross between domains.
 
-- The one clock pin over sign-off's slew limit in release 1.0, `u_codebook.memory_enable[1]/CLK`
-  at 61.5 ps at typical, already had that slew on the final database before the ECO
-  (`final-6727200`). The tree builder had hung two registers on an upper net of the tree, 140 um
-  of wire that drives leaf buffers across a branch. `flow/cts_finish.tcl` now gives each such
-  register a BUFx12 of its own, shares each wide upper net's loads with clones of its driver,
-  and puts one BUFx12 midway on groups over 45 um from their driver and on the clock ports'
-  nets. Both modes' SDCs limit the clock path's transition to 60 ps (derived in the
-  specification's clock slew section). `scripts/check_clock_slew.tcl` measures every pin of the
-  clock network at SS, typical and FF in both modes, and `make signoff` fails on any over the
-  limit; on `route-6` the worst pin reads 42.6 ps at SS, and the step fails with the limit set
-  to 40 ps.
-- The first tree of release 1.1 split every net to 40 um in series (`route-4`): that met the
-  slew but added up to four levels to some branches, and port skew failed at 65.7 ps against
-  45.5 ps. The clones add no level, so skew among the flip-flops fell from 177 ps to 92 ps at SS
-  and port skew to 22.9 ps.
-- The ECO no longer reroutes clock nets. It holds the clock network, resizes no register, routes
-  only the nets of its own cells with the flow's router settings, fails on any router marker,
-  counts the nets whose wires changed, times each mode after routing in a session of its own,
-  and writes its database before extracting it in a separate session (in `route-4` the
-  extraction in the same session dropped all 85,893 router patches). The tree's non-default
-  rules keep the LEF's spacing on M1 and M2, where the router leaves every clock pin's access at
-  that spacing; read back from the database those accesses were the 696 markers of release
-  1.0's ECO.
-- The global route step repairs hold to 14 ps and slew with 10% of margin
-  (`flow/grt_prepare.tcl`), from the hold that detailed routing took back on `final-6727200`, so
-  the flow's own detailed routing routes nearly all of the hold repair and the ECO adds 29 cells.
+- Every flip-flop is one leaf driver below a tree that the builder balances. Each clock gate is
+  copied into leaves of up to 24 flip-flops (ICGx8DC, ICGx5 for a leaf of up to six), the leaf
+  drivers are grouped by four behind BUFx12 cells, and the builder builds its H-tree from a held
+  two-buffer trunk to the groups alone. Its nets and the SRAM feeds are routed at double width,
+  its lowest nets of over eight groups are shared with a copy of their driver, and the two levels
+  above the leaves are balanced by size (`flow/cts_prepare.tcl`, `flow/cts_finish.tcl`).
+- Each SRAM is clocked through two BUFx12 from four levels above its nearest leaf driver, and a
+  third midway on a feed over 115 um. `ctrl_clk` is delayed at its root by a chain of BUFx4 whose
+  cell sizes trim the two clocks' mean arrivals to 0.3 ps on the estimate.
+- Hold repair may use the HB delay cells, except in the shift mode's repair.
+- The ECO reroutes any net whose router V1 cut lies within 23 nm of a cell's own V1 cut, corner
+  to corner, which the deck forbids (V1.S.2) and the technology LEF lets the router do. In
+  `route-10` one such cut on an ICGx8DC's clock pin was sign-off's one failure.
 
-## Next release: clock tree gated at the leaves (not released)
+The specification's clock tree section gives the plan and the measured tree,
+`doc/design_review.rst` (DR15 to DR18) its review, and `runs/route_7.rst` the 29 trials and the
+clean runs `route-7` to `route-11`.
 
-The flow on main since commit 83dd4fb builds a new clock tree, planned from the causes that
-`runs/tree_diagnosis.rst` found in `route-6`: the builder's balance buffers between gated
-domains (the main cause of its 92.4 ps of skew), the SRAMs' own hold time, and short paths
-that cross between domains. Every flip-flop is now one leaf driver below a tree that the
-builder balances. Each clock gate is copied into leaves of up to 24 flip-flops, the leaf
-drivers are grouped by four behind BUFx12 cells, and the builder builds its H-tree from a held
-two-buffer trunk to the groups alone. Hold repair may use the HB delay cells. The
-specification's clock tree section gives the plan and the measured tree, `doc/design_review.rst`
-(DR15 to DR18) its review, and `runs/route_7.rst` the 20 trials and the clean runs.
-
-It is not released yet. The clean runs of commits 83dd4fb, 604e91b and c57d2ae (`route-7` to
-`route-9`) each left clock-path pins over the 60 ps limit (a lowest net of the builder, then a
-125 um SRAM feed) and were stopped before sign-off. Commit d033e77 gives long SRAM feeds a
-midway buffer and balances the two clocks to 0.3 ps on the estimate. Its clean run `route-10`
-(commit c25ba87) met every clock-path limit and the skew, hold-buffer and cell aims, but missed
-the power aim, and sign-off read SIGNOFF FAIL on one DRC marker: a V1 cut of the router 10 x 18
-nm from an ICGx8DC's own V1 cut, where the deck wants 23 nm corner to corner (V1.S.2). Commit
-c698e86 makes the ECO reroute any such net; its clean run has not finished. Release 1.1
-(commit 60166b0) stays the release.
-
-| Figure | `route-6`, release 1.1 | `route-10`, commit c25ba87 |
+| Figure | `route-6`, release 1.1 | `route-11`, release 1.2 |
 |---|---|---|
 | Skew among flip-flops at SS (aim 45.5 ps) | 92.4 ps (55.8 ps at FF) | 36.9 ps (37.7 ps at FF) |
 | core_clk insertion at SS, mean and max | 306, 360 ps | 282, 305 ps |
 | Hold buffers: tree step, global route, ECO (aim about 1,700) | 2,573, 834, 28 (3,435) | 610, 432, 61 (1,103) |
 | Placed cells (aim under 53,593) | 53,593 | 50,086 |
+| Power on the sustained workload (aim under 75.0 mW) | 75.01 mW, clock network 3.93 mW | 76.03 mW, clock network 5.07 mW |
 | Utilization | 55.5% | 55.1% |
 | Setup at SS | +34.5 ps | +34.5 ps |
-| Hold at FF, func and shift | +10.7, +9.7 ps | +11.0, +11.0 ps |
+| Hold at FF, func and shift | +10.7, +9.7 ps | +10.7, +10.7 ps |
 | Clock-path pins over 60 ps, SS, TT, FF | 0, 0, 0 (worst 42.6 ps) | 0, 0, 0 (worst 57.2 ps) |
-| Power on the sustained workload (aim under 75.0 mW) | 75.0 mW, clock network 3.9 mW | 76.0 mW, clock network 5.1 mW |
-| Detailed routing, ECO at 8 threads | 1 h 9 min, 1 h 12 min | 30 min, 47 min |
-| `make signoff` | 3 h 6 min | 1 h 50 min |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: one V1.S.2 marker |
+| Detailed routing, ECO at 8 threads | 1 h 9 min, 1 h 12 min | 34 min, 49 min |
+| `make signoff` | 3 h 6 min | 1 h 59 min |
 
-All figures of `route-10` are sign-off's or the project's scripts' (`runs/route_7.rst`); the
-tree figures are on the routed database before the ECO, which holds the clock network.
+Three of the four aims are met. The power aim is missed by 1.0 mW: the 445 ICGx8DC leaf gates
+take 6.2 fF of clock each at their inputs, and the clock network draws 1.13 mW more than
+`route-6`'s, more than the 3,507 fewer cells save. The skew and hold buffers are sign-off's and
+`make signoff`'s figures on the final layout; the tree step's and global route's hold buffers
+are counted from the flow's logs.
+
+## Next: smaller leaf gates (on main, not released)
+
+Commit 0474a9d makes each ICGx8DC leaf gate an ICGx5 (2.3 fF of clock input) where the leaf's
+clock pins then read at most 45 ps of slew at SS on the placement estimate (384 of 442), and
+shares the builder's lowest nets of over six groups. On the tree step's estimate (trial
+cts-t29) the clock network reads 3.82 mW against 5.13 mW for release 1.2's tree, the skew 29.4
+ps against 38.3, and hold buffers by global routing 921 against 1,042, with setup +17.0 ps at
+global routing. Its clean run `route-12` had not finished when this was written, so none of this
+is signed off.
 
 ## Targets
 
-Every figure below comes from `route-6` (`runs/route_6.rst`, `runs/signoff.csv`), made by the
-flow and RTL of commit 60166b0. Slack, drop and power are estimates where they rest on the
+Every figure below comes from `route-11` (`runs/route_7.rst`, `runs/signoff.csv`), made by the
+flow and RTL of commit c698e86. Slack, drop and power are estimates where they rest on the
 typical-only SRAM models: the SRAM arcs are timed through a 10% derate, and the drop and power
 carry the specification's SRAM power on top of Liberty's (58.9 mW in the SRAMs, where the
 specification gives 28 mW).
@@ -106,63 +91,62 @@ specification gives 28 mW).
 | Target | Limit | Measured | Met |
 |---|---|---|---|
 | Setup at SS with OCV, func | slack >= 0 | +34.5 ps, TNS 0 | yes |
-| Setup, shift | slack >= 0 | +2.21 ns at SS | yes |
-| Hold at SS | slack >= 0 | +30.3 ps func, +30.3 ps shift | yes |
-| Hold at FF | slack >= 0, 10 ps aimed at | +10.7 ps func, +9.7 ps shift | yes (shift 0.3 ps under the aim) |
-| Clock-pin slew at TT | <= 60 ps | 24.0 ps | yes |
-| Clock-path transition, SDC | <= 60 ps at every corner | 42.6 ps at SS, 33.2 ps at TT, 31.6 ps at FF (every tree pin) | yes |
-| Port registers' clock within 5% of the period of the mean | 45.5 ps | 22.9 ps at SS, 16.8 ps at TT, 13.5 ps at FF | yes |
+| Setup, shift | slack >= 0 | +2.17 ns at SS | yes |
+| Hold at SS | slack >= 0 | +24.9 ps func, +24.9 ps shift | yes |
+| Hold at FF | slack >= 0, 10 ps aimed at | +10.7 ps func, +10.7 ps shift | yes |
+| Clock-pin slew at TT | <= 60 ps | 29.3 ps | yes |
+| Clock-path transition, SDC | <= 60 ps at every corner | 57.2 ps at SS, 53.6 ps at TT, 54.2 ps at FF (every tree pin) | yes |
+| Port registers' clock within 5% of the period of the mean | 45.5 ps | 22.5 ps (sign-off's port skew) | yes |
 | Electrical (slew, capacitance, port buffers) | Liberty and SDC limits | pass | yes |
-| Static IR drop | <= 3% per rail | 1.50% VDD, 1.26% VSS | yes |
-| SLVT share | <= 25% of cells | 0.72% of 53,593 cells (`check_cells.tcl`) | yes |
+| Static IR drop | <= 3% per rail | 1.51% | yes |
+| SLVT share | <= 25% of cells | 0.04% of 50,086 cells (`check_cells.tcl`) | yes |
 | Decode latency | <= 28 cycles | 19 cycles (`check_latency.sh`, RTL assertion) | yes |
 | Codebook word to all lanes in one cycle, buffers only | structure | 1,024 paths, buffers and inverters only | yes |
 | Bit slices within 2 um of their slots after routing | 2 um | 0.000 um over 2,112 flops, held FIRM through repair | yes |
 | M7 reservation | no metal on tracks 0, 3, 6 ... | none (`check_m7.tcl`) | yes |
 | Throughput | 16 cycles per bin | 16.0, and 16.0 with the sink at half rate | yes |
 | Scan shift through every chain | all 8 chains | pass (`check_scan.sh`) | yes |
-| DRC, LVS, routing | clean | clean, 0 router markers | yes |
+| DRC, LVS, routing | clean | clean on the deck's 65 drawn windows, 0 router markers | yes |
 | Die area | 30,576 to 30,577 um2 | 30,576.5 um2 (221.184 x 138.24 um) | yes |
-| Placed cells | about 50,000 | 53,593 after the tree, repair and ECO | |
-| Utilization | 52% at the start | 55.5% after routing | |
+| Placed cells | about 50,000 | 50,086 after the tree, repair and ECO | |
+| Utilization | 52% at the start | 55.1% after routing | |
 
-Other figures of the same run: 75.0 mW on the sustained workload, clock insertion 306 ps mean
-(core_clk) and 312 ps (ctrl_clk) at SS, skew among flip-flops 92 ps, 299,219 um of signal wire.
-Coverage is 100% of lines and branches, and mutants are caught at 29 of 30 and 19 of 20.
+Other figures of the same run: 76.0 mW on the sustained workload (clock network 5.07 mW), clock
+insertion 282 ps mean (core_clk) and 288 ps (ctrl_clk) at SS, skew among flip-flops 36.9 ps,
+295,788 um of signal wire, 1,103 hold buffers. Coverage is 100% of lines and branches, and
+mutants are caught at 29 of 30 and 19 of 20.
 
 ## Status
 
 Closed: the specification and interface, the reference model and testbench (ten runs), the RTL
 of every unit (the register arrays recoded as packed arrays so that the sign-off's RTL reader
-passes), the constraints for both modes, the flow to GDS with scan, bit slices, the clock tree,
-routing and the ECO stage, the power grid (M8 and M9 widened, `runs/ir_grid.rst`), the hand-off
-views with their read-back, and the block's sign-off: SIGNOFF PASS and `signoff run --release`
-PASS on `route-6`, one clean `make signoff` of commit 60166b0.
+passes), the constraints for both modes, the flow to GDS with scan, bit slices, the clock tree
+gated at the leaves, routing and the ECO stage, the power grid (M8 and M9 widened,
+`runs/ir_grid.rst`), the hand-off views with their read-back, and the block's sign-off: SIGNOFF
+PASS and `signoff run --release` PASS on `route-11`, one clean `make signoff` of
+commit c698e86.
 
 Open:
 
-- Hold at FF in shift mode is 9.7 ps at sign-off on `s_axil_wdata[7]`, 0.3 ps under the 10 ps
-  that the flow repairs to; the ECO's own session read 10.0 ps (`runs/route_6.rst`).
-- The ECO took 1 h 12 min in two rounds for 29 cells: each round's detailed routing makes the
-  router's passes over the whole die, about 18 minutes each at 8 threads, however few the nets.
-  A second round was needed because sessions of their own read five shift-mode inputs at 9.5 to
-  9.8 ps after the first.
+- Power on the sustained workload is 76.03 mW, 1.0 mW over the 75.0 mW aim, from the clock
+  network's 5.07 mW (see above). Commit 0474a9d on main targets it; its clean run has not
+  finished.
+- The ECO took 49 min in two rounds for 63 cells: each round's detailed routing makes the
+  router's passes over the whole die, however few the nets. A second round was needed because
+  sessions of their own read three shift-mode inputs at 8.6 to 9.8 ps after the first
+  (`ctrl_reset`, `u_control.s_axil_rvalid`, `s_axil_arready`).
+- Sign-off's deck runs on 65 of the die's 322 windows. The ECO's scan for the one V1 rule that
+  failed covers the whole die; no other rule is checked outside those windows.
 - The bit-slice flops are held FIRM through timing repair, so repair cannot resize them.
 - Two mutants survive (a clock-gate enable of the result store and one term of the codebook's
   take). The conditions that keep them harmless are checked in every bench run by
   `scripts/check_survivors.sh`, which the mutant draw cannot run (`doc/test_plan.rst`).
 - No hand-off view has been loaded into a chip-level run.
-- The clock tree on main (commits 83dd4fb on) is not signed off. Its clean run `route-10`
-  (commit c25ba87) met every limit but one DRC marker (V1.S.2, a router V1 cut too close to an
-  ICGx8DC's own), which commit c698e86 makes the ECO reroute; that commit's clean run has not
-  finished. The power aim is missed: 76.0 mW against 75.0 mW, with the clock network at 5.1 mW
-  against 3.9 mW, mostly the 445 ICGx8DC leaf gates' clock input (the specification's clock
-  tree section). Smaller gates on small leaves have not been tried.
 
-Rebuild cost: `make signoff` of `route-6` took 3 h 6 min at 8 threads: 1 h 35 min to the final
-report (1 h 9 min of it in detailed routing), 1 h 12 min in the ECO, 2 minutes for the views and
-17 minutes for the sign-off steps. The memory peak is 25.1 GB, in the ECO's router, so two
-routing runs cannot share a 48 GB machine.
+Rebuild cost: `make signoff` of `route-11` took 1 h 59 min at 8 threads: 56 min to the final
+report (34 min of it in detailed routing), 49 min in the ECO, 2 minutes for the views and 13
+minutes for the sign-off steps. Trials at the tree step ran beside it. The memory peak is 24.2
+GB, in the routers, so two routing runs cannot share a 48 GB machine.
 
 RTL freeze: the RTL was frozen at commit 525c7ac. The register arrays were recoded afterwards
 for the sign-off's RTL reader (`runs/rtl_arrays.rst`). The frozen outline comes from 6,611 um2 of
