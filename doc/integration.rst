@@ -43,18 +43,18 @@ sign-off covers the skew up to that figure. A larger skew is not covered, and th
 view does not show these internal paths to the SoC.
 
 The insertion delay from each clock port to the block's flip-flops was measured on run
-``route-11`` (release 1.2, commit c698e86) with parasitics extracted from its routed layout
+``route-12`` (release 1.3, commit 0474a9d) with parasitics extracted from its routed layout
 (``scripts/report_clock_tree.tcl``). Arrivals are taken midway between the early and the late
 analysis, so the derates do not count.
 
 ==========  ===========  ==========  ===========  ==========
 Clock       Mean at SS   Max at SS   Mean at FF   Max at FF
 ==========  ===========  ==========  ===========  ==========
-core_clk    282 ps       305 ps      175 ps       195 ps
-ctrl_clk    288 ps       296 ps      172 ps       180 ps
+core_clk    284 ps       300 ps      175 ps       189 ps
+ctrl_clk    287 ps       296 ps      172 ps       180 ps
 ==========  ===========  ==========  ===========  ==========
 
-The flip-flops of both clocks spread over 36.9 ps at SS and 37.7 ps at FF. The SRAMs are clocked
+The flip-flops of both clocks spread over 28.4 ps at SS and 28.3 ps at FF. The SRAMs are clocked
 ahead of them (the specification's clock tree section).
 
 Balance the SoC's tree so that the registers that face the block's ports are clocked with the
@@ -63,9 +63,9 @@ block's mean arrival, because every port budget below counts from that arrival.
 Both Liberty views also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 ``core_clk`` and ``ctrl_clk``, which a chip-level tree builder can take as the pins' insertion
 delay. Note that these arcs come from the timing model's own analysis, with the constraints'
-derates read, and differ from the table. On the views of ``route-11`` the first entry of each
-table reads 175 ps (min) to 306 ps (max) on ``core_clk`` and 258 to 297 ps on ``ctrl_clk`` in the
-SS view, and 112 to 197 ps and 152 to 181 ps in the FF view. Each view is written in a session
+derates read, and differ from the table. On the views of ``route-12`` the first entry of each
+table reads 173 ps (min) to 301 ps (max) on ``core_clk`` and 261 to 295 ps on ``ctrl_clk`` in the
+SS view, and 108 to 190 ps and 155 to 180 ps in the FF view. Each view is written in a session
 that has read only its own corner's Liberty, so the FF view carries FF delays.
 
 In scan shift both clocks run at 250 MHz.

@@ -489,7 +489,10 @@ is built and before the balance, so that the balance evens out the slower gates.
 leaves keep ICGx8DC (58 of 442 in trial cts-t29). The balance then sizes more group buffers up,
 and the builder's lowest nets of over six groups are shared with a copy of their driver. On the
 tree step's estimate this took the clock network from 5.13 to 3.82 mW and the skew from 38.3 to
-29.4 ps (``runs/route_7.rst``). It is not yet measured on a routed layout.
+29.4 ps (``runs/route_7.rst``). On release 1.3 (run ``route-12``, commit 0474a9d) sign-off read
+3.99 mW in the clock network and 74.96 mW in all on the sustained workload, and ``make signoff``
+read the skew among all flip-flops at 28.4 ps at SS and 28.3 ps at FF, with the worst clock-path
+pin at 51.4 ps at SS. The measured tables above are those of release 1.2.
 
 Clock slew
 ~~~~~~~~~~

@@ -321,3 +321,37 @@ The skew, hold-buffer and cell aims are met. The power aim (under 75.0 mW) is mi
 through the clock network: the trials cts-t26 to cts-t29 above trace it to the leaf gates'
 clock input and try smaller gates, and commit 0474a9d carries cts-t29.
 
+route-12
+--------
+
+``route-12`` is ``make signoff`` of commit 0474a9d (cts-t29) from a clean clone, as above: 1 h
+34 min, 22.9 GB peak, exit status 0. It repeated cts-t29's tree step (563 + 2 hold buffers,
+384 of 442 ICGx8DC leaf gates made ICGx5, 14 lowest nets shared) and added 356 hold buffers at
+global routing. Detailed routing took 34 min to 0 markers, and the final report read setup +42.8
+ps at SS. The ECO's scan found no V1 cut too close to a cell's own, and one round of 8 cells (6
+hold buffers) left hold at FF at +11.0 ps in func and +11.3 ps in shift in sessions of their
+own. The ECO took 24 min.
+
+``signoff run --record`` read SIGNOFF PASS (27 passed, the rest not applicable), and the
+project's 14 steps passed. ``signoff run --release`` on the same build read SIGNOFF PASS (28 passed).
+
+=========================================  ==========================  ==========================
+Figure                                     route-11, release 1.2       route-12, release 1.3
+=========================================  ==========================  ==========================
+Skew among flip-flops, SS and FF           36.9 and 37.7 ps            28.4 and 28.3 ps
+Worst clock-path pin, SS / TT / FF         57.2 / 53.6 / 54.2 ps       51.4 / 46.4 / 45.6 ps
+Hold buffers in the final layout           1,103                       927
+Placed cells                               50,086                      49,917
+Power on the sustained workload            76.03 mW                    74.96 mW
+Clock network's power                      5.07 mW                     3.99 mW
+Switching power                            8.21 mW                     7.46 mW
+Setup at SS                                +34.5 ps                    +38.0 ps
+Hold at FF, func and shift                 +10.7 and +10.7 ps          +11.3 and +11.3 ps
+Port skew (sign-off's figure)              22.5 ps                     15.8 ps
+=========================================  ==========================  ==========================
+
+Every aim is met. The power aim is met by 0.05 mW: 74.96 mW against 75.0, with the clock
+network at 3.99 mW against ``route-6``'s 3.93 mW. The tree step's estimate of the clock network
+(3.82 mW) was 0.17 mW under sign-off's figure here, where it had been 0.06 mW over for
+``route-10``.
+

@@ -64,6 +64,7 @@ cts-t25              clock tree        2                                        
 route-10             GDS, sign-off     2       50,086  +34.5      0         +11.0  0         1    7,156 (cells), 55.1%, FAIL
 cts-t26 to cts-t29   clock tree        2                                                          clock 3.56 to 3.93 mW
 route-11             GDS, sign-off     2       50,086  +34.5      0         +10.7  0         0    7,156 (cells), 55.1%, PASS
+route-12             GDS, sign-off     2       49,917  +38.0      0         +11.3  0         0    6,995 (cells), 54.5%, PASS
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -89,4 +90,4 @@ Records:
 * :doc:`tree_diagnosis`: the hold buffers and the clock skew of ``route-6``, by stage, path
   kind, clock branch and clock gate.
 * :doc:`route_7`: the clock tree gated at the leaves, its trials and the clean runs of its
-  commits (``cts-t1`` to ``cts-t29``, ``route-7`` to ``route-11``).
+  commits (``cts-t1`` to ``cts-t29``, ``route-7`` to ``route-12``).

@@ -10,96 +10,89 @@ receive channels (eight virtual channels), and the SoC carries eight of them.
 
 <img src="doc/images/routed.png" alt="Routed block" width="560">
 
-The picture shows the routed block of run `route-11` (west on the left, supply nets hidden).
+The picture shows the routed block of run `route-12` (west on the left, supply nets hidden).
 Flip-flops are coloured by unit: lanes green, phasor rotator yellow, result store cyan,
 corner-turn writer magenta, reader red, codebook dark green, control purple, frame control blue.
 Other logic is grey. The codebook SRAMs sit against the north edge and the corner-turn banks in
 two rows in the east, with the bank data registers in the channels between facing banks.
 
-## Release 1.2: SIGNOFF PASS
+## Release 1.3: SIGNOFF PASS
 
-Release 1.2 is commit c698e86. Its run `route-11` is one uninterrupted `make signoff` of that
-commit from a clean clone (build/ an empty link under /var/cache, HOME empty, 8 threads, with
-trials of the tree step and one of global routing at 4 threads beside it): 1 h 59 min, 24.2 GB
-peak, exit status 0. `signoff run --record` read SIGNOFF PASS (27 passed, the rest not
-applicable), `signoff run --release` on the same build read SIGNOFF PASS (28 passed), and the
-project's own 14 steps passed. `signoff lock` reads LOCK PASS, and `signoff/pending` is empty.
-The record is `runs/route_7.rst`; the figures are in `runs/signoff.csv`.
+Release 1.3 is commit 0474a9d. Its run `route-12` is one uninterrupted `make signoff` of that
+commit from a clean clone (build/ an empty link under /var/cache, HOME empty, 8 threads, with the
+sign-off steps and release run of `route-11` and the project's report scripts beside it, and no
+other router): 1 h 34 min, 22.9 GB peak, exit status 0. `signoff run --record` read SIGNOFF PASS (27 passed, the rest not
+applicable), `signoff run --release` on the same build read SIGNOFF PASS (28 passed), and the project's own
+14 steps passed. `signoff lock` reads LOCK PASS, and `signoff/pending` is empty. The record is
+`runs/route_7.rst`; the figures are in `runs/signoff.csv`.
 
-Release 1.2 changes the flow only: the RTL, the limits and the testbench are those of release
-1.1 (commit 60166b0, `route-6`, `runs/route_6.rst`). Its clock tree is planned from the causes
-that `runs/tree_diagnosis.rst` found in `route-6`: the tree builder's balance buffers between
-gated domains (the main cause of 92.4 ps of skew), the SRAMs' own hold time, and short paths
-that cross between domains.
+Releases 1.2 and 1.3 change the flow only: the RTL, the limits and the testbench are those of
+release 1.1 (commit 60166b0, `route-6`, `runs/route_6.rst`). The clock tree is planned from the
+causes that `runs/tree_diagnosis.rst` found in `route-6`: the tree builder's balance buffers
+between gated domains (the main cause of 92.4 ps of skew), the SRAMs' own hold time, and short
+paths that cross between domains.
 
 - Every flip-flop is one leaf driver below a tree that the builder balances. Each clock gate is
-  copied into leaves of up to 24 flip-flops (ICGx8DC, ICGx5 for a leaf of up to six), the leaf
-  drivers are grouped by four behind BUFx12 cells, and the builder builds its H-tree from a held
-  two-buffer trunk to the groups alone. Its nets and the SRAM feeds are routed at double width,
-  its lowest nets of over eight groups are shared with a copy of their driver, and the two levels
-  above the leaves are balanced by size (`flow/cts_prepare.tcl`, `flow/cts_finish.tcl`).
+  copied into leaves of up to 24 flip-flops, the leaf drivers are grouped by four behind BUFx12
+  cells, and the builder builds its H-tree from a held two-buffer trunk to the groups alone. Its
+  nets and the SRAM feeds are routed at double width, its lowest nets of over six groups are
+  shared with a copy of their driver, and the two levels above the leaves are balanced by size
+  (`flow/cts_prepare.tcl`, `flow/cts_finish.tcl`).
+- Each leaf gate is an ICGx5 (2.3 fF of clock input) where its flip-flops' clock pins then read
+  at most 45 ps of slew at SS on the placement estimate, and an ICGx8DC (6.2 fF) elsewhere: 58 of
+  the 445 leaves in `route-12`. This is release 1.3's one change from release 1.2 besides the
+  split of nets of seven and eight groups, and it took the clock network from 5.07 to 3.99 mW.
 - Each SRAM is clocked through two BUFx12 from four levels above its nearest leaf driver, and a
   third midway on a feed over 115 um. `ctrl_clk` is delayed at its root by a chain of BUFx4 whose
-  cell sizes trim the two clocks' mean arrivals to 0.3 ps on the estimate.
+  cell sizes trim the two clocks' mean arrivals to under 2 ps on the estimate.
 - Hold repair may use the HB delay cells, except in the shift mode's repair.
 - The ECO reroutes any net whose router V1 cut lies within 23 nm of a cell's own V1 cut, corner
   to corner, which the deck forbids (V1.S.2) and the technology LEF lets the router do. In
   `route-10` one such cut on an ICGx8DC's clock pin was sign-off's one failure.
 
-The specification's clock tree section gives the plan and the measured tree,
-`doc/design_review.rst` (DR15 to DR18) its review, and `runs/route_7.rst` the 29 trials and the
-clean runs `route-7` to `route-11`.
+Release 1.2 (commit c698e86, `route-11`) read SIGNOFF PASS and release PASS the same day with
+ICGx8DC on every large leaf, and missed the power aim. The specification's clock tree section
+gives the plan and the measured tree, `doc/design_review.rst` (DR15 to DR18) its review, and
+`runs/route_7.rst` the 29 trials and the clean runs `route-7` to `route-12`.
 
-| Figure | `route-6`, release 1.1 | `route-11`, release 1.2 |
-|---|---|---|
-| Skew among flip-flops at SS (aim 45.5 ps) | 92.4 ps (55.8 ps at FF) | 36.9 ps (37.7 ps at FF) |
-| core_clk insertion at SS, mean and max | 306, 360 ps | 282, 305 ps |
-| Hold buffers: tree step, global route, ECO (aim about 1,700) | 2,573, 834, 28 (3,435) | 610, 432, 61 (1,103) |
-| Placed cells (aim under 53,593) | 53,593 | 50,086 |
-| Power on the sustained workload (aim under 75.0 mW) | 75.01 mW, clock network 3.93 mW | 76.03 mW, clock network 5.07 mW |
-| Utilization | 55.5% | 55.1% |
-| Setup at SS | +34.5 ps | +34.5 ps |
-| Hold at FF, func and shift | +10.7, +9.7 ps | +10.7, +10.7 ps |
-| Clock-path pins over 60 ps, SS, TT, FF | 0, 0, 0 (worst 42.6 ps) | 0, 0, 0 (worst 57.2 ps) |
-| Detailed routing, ECO at 8 threads | 1 h 9 min, 1 h 12 min | 34 min, 49 min |
-| `make signoff` | 3 h 6 min | 1 h 59 min |
+| Figure | `route-6`, release 1.1 | `route-11`, release 1.2 | `route-12`, release 1.3 |
+|---|---|---|---|
+| Skew among flip-flops at SS (aim 45.5 ps) | 92.4 ps (55.8 ps at FF) | 36.9 ps (37.7 ps at FF) | 28.4 ps (28.3 ps at FF) |
+| core_clk insertion at SS, mean and max | 306, 360 ps | 282, 305 ps | 284, 300 ps |
+| Hold buffers: tree step, global route, ECO (aim about 1,700) | 2,573, 834, 28 (3,435) | 610, 432, 61 (1,103) | 565, 356, 6 (927) |
+| Placed cells (aim under 53,593) | 53,593 | 50,086 | 49,917 |
+| Power on the sustained workload (aim under 75.0 mW) | 75.01 mW, clock network 3.93 mW | 76.03 mW, clock network 5.07 mW | 74.96 mW, clock network 3.99 mW |
+| Utilization | 55.5% | 55.1% | 54.5% |
+| Setup at SS | +34.5 ps | +34.5 ps | +38.0 ps |
+| Hold at FF, func and shift | +10.7, +9.7 ps | +10.7, +10.7 ps | +11.3, +11.3 ps |
+| Clock-path pins over 60 ps, SS, TT, FF | 0, 0, 0 (worst 42.6 ps) | 0, 0, 0 (worst 57.2 ps) | 0, 0, 0 (worst 51.4 ps) |
+| Detailed routing, ECO at 8 threads | 1 h 9 min, 1 h 12 min | 34 min, 49 min | 34 min, 24 min |
+| `make signoff` | 3 h 6 min | 1 h 59 min | 1 h 34 min |
 
-Three of the four aims are met. The power aim is missed by 1.0 mW: the 445 ICGx8DC leaf gates
-take 6.2 fF of clock each at their inputs, and the clock network draws 1.13 mW more than
-`route-6`'s, more than the 3,507 fewer cells save. The skew and hold buffers are sign-off's and
-`make signoff`'s figures on the final layout; the tree step's and global route's hold buffers
-are counted from the flow's logs.
-
-## Next: smaller leaf gates (on main, not released)
-
-Commit 0474a9d makes each ICGx8DC leaf gate an ICGx5 (2.3 fF of clock input) where the leaf's
-clock pins then read at most 45 ps of slew at SS on the placement estimate (384 of 442), and
-shares the builder's lowest nets of over six groups. On the tree step's estimate (trial
-cts-t29) the clock network reads 3.82 mW against 5.13 mW for release 1.2's tree, the skew 29.4
-ps against 38.3, and hold buffers by global routing 921 against 1,042, with setup +17.0 ps at
-global routing. Its clean run `route-12` had not finished when this was written, so none of this
-is signed off.
+Every aim is met in release 1.3; the power aim by 0.05 mW. The skew and hold buffers are
+sign-off's and `make signoff`'s figures on the final layout; the tree step's and global route's
+hold buffers are counted from the flow's logs.
 
 ## Targets
 
-Every figure below comes from `route-11` (`runs/route_7.rst`, `runs/signoff.csv`), made by the
-flow and RTL of commit c698e86. Slack, drop and power are estimates where they rest on the
+Every figure below comes from `route-12` (`runs/route_7.rst`, `runs/signoff.csv`), made by the
+flow and RTL of commit 0474a9d. Slack, drop and power are estimates where they rest on the
 typical-only SRAM models: the SRAM arcs are timed through a 10% derate, and the drop and power
 carry the specification's SRAM power on top of Liberty's (58.9 mW in the SRAMs, where the
 specification gives 28 mW).
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
-| Setup at SS with OCV, func | slack >= 0 | +34.5 ps, TNS 0 | yes |
-| Setup, shift | slack >= 0 | +2.17 ns at SS | yes |
-| Hold at SS | slack >= 0 | +24.9 ps func, +24.9 ps shift | yes |
-| Hold at FF | slack >= 0, 10 ps aimed at | +10.7 ps func, +10.7 ps shift | yes |
-| Clock-pin slew at TT | <= 60 ps | 29.3 ps | yes |
-| Clock-path transition, SDC | <= 60 ps at every corner | 57.2 ps at SS, 53.6 ps at TT, 54.2 ps at FF (every tree pin) | yes |
-| Port registers' clock within 5% of the period of the mean | 45.5 ps | 22.5 ps (sign-off's port skew) | yes |
+| Setup at SS with OCV, func | slack >= 0 | +38.0 ps, TNS 0 | yes |
+| Setup, shift | slack >= 0 | +2.16 ns at SS | yes |
+| Hold at SS | slack >= 0 | +21.5 ps func, +32.4 ps shift | yes |
+| Hold at FF | slack >= 0, 10 ps aimed at | +11.3 ps func, +11.3 ps shift | yes |
+| Clock-pin slew at TT | <= 60 ps | 37.5 ps | yes |
+| Clock-path transition, SDC | <= 60 ps at every corner | 51.4 ps at SS, 46.4 ps at TT, 45.6 ps at FF (every tree pin) | yes |
+| Port registers' clock within 5% of the period of the mean | 45.5 ps | 15.8 ps (sign-off's port skew) | yes |
 | Electrical (slew, capacitance, port buffers) | Liberty and SDC limits | pass | yes |
 | Static IR drop | <= 3% per rail | 1.51% | yes |
-| SLVT share | <= 25% of cells | 0.04% of 50,086 cells (`check_cells.tcl`) | yes |
+| SLVT share | <= 25% of cells | 0.04% of 49,917 cells (`check_cells.tcl`) | yes |
 | Decode latency | <= 28 cycles | 19 cycles (`check_latency.sh`, RTL assertion) | yes |
 | Codebook word to all lanes in one cycle, buffers only | structure | 1,024 paths, buffers and inverters only | yes |
 | Bit slices within 2 um of their slots after routing | 2 um | 0.000 um over 2,112 flops, held FIRM through repair | yes |
@@ -108,12 +101,12 @@ specification gives 28 mW).
 | Scan shift through every chain | all 8 chains | pass (`check_scan.sh`) | yes |
 | DRC, LVS, routing | clean | clean on the deck's 65 drawn windows, 0 router markers | yes |
 | Die area | 30,576 to 30,577 um2 | 30,576.5 um2 (221.184 x 138.24 um) | yes |
-| Placed cells | about 50,000 | 50,086 after the tree, repair and ECO | |
-| Utilization | 52% at the start | 55.1% after routing | |
+| Placed cells | about 50,000 | 49,917 after the tree, repair and ECO | |
+| Utilization | 52% at the start | 54.5% after routing | |
 
-Other figures of the same run: 76.0 mW on the sustained workload (clock network 5.07 mW), clock
-insertion 282 ps mean (core_clk) and 288 ps (ctrl_clk) at SS, skew among flip-flops 36.9 ps,
-295,788 um of signal wire, 1,103 hold buffers. Coverage is 100% of lines and branches, and
+Other figures of the same run: 74.96 mW on the sustained workload (clock network 3.99 mW),
+clock insertion 284 ps mean (core_clk) and 287 ps (ctrl_clk) at SS, skew among flip-flops 28.4
+ps, 295,897 um of signal wire, 927 hold buffers. Coverage is 100% of lines and branches, and
 mutants are caught at 29 of 30 and 19 of 20.
 
 ## Status
@@ -123,30 +116,27 @@ of every unit (the register arrays recoded as packed arrays so that the sign-off
 passes), the constraints for both modes, the flow to GDS with scan, bit slices, the clock tree
 gated at the leaves, routing and the ECO stage, the power grid (M8 and M9 widened,
 `runs/ir_grid.rst`), the hand-off views with their read-back, and the block's sign-off: SIGNOFF
-PASS and `signoff run --release` PASS on `route-11`, one clean `make signoff` of
-commit c698e86.
+PASS and `signoff run --release` PASS on `route-12`, one clean `make signoff` of
+commit 0474a9d.
 
 Open:
 
-- Power on the sustained workload is 76.03 mW, 1.0 mW over the 75.0 mW aim, from the clock
-  network's 5.07 mW (see above). Commit 0474a9d on main targets it; its clean run has not
-  finished.
-- The ECO took 49 min in two rounds for 63 cells: each round's detailed routing makes the
-  router's passes over the whole die, however few the nets. A second round was needed because
-  sessions of their own read three shift-mode inputs at 8.6 to 9.8 ps after the first
-  (`ctrl_reset`, `u_control.s_axil_rvalid`, `s_axil_arready`).
+- The power aim is met by 0.05 mW (74.96 mW against 75.0). The leaf gates that stay ICGx8DC
+  (58) and the double-width tree nets are the next place to look.
 - Sign-off's deck runs on 65 of the die's 322 windows. The ECO's scan for the one V1 rule that
-  failed covers the whole die; no other rule is checked outside those windows.
+  failed in `route-10` covers the whole die; no other rule is checked outside those windows.
+- The ECO's round routes over the whole die however few the nets: 24 min for 8 cells in
+  `route-12`.
 - The bit-slice flops are held FIRM through timing repair, so repair cannot resize them.
 - Two mutants survive (a clock-gate enable of the result store and one term of the codebook's
   take). The conditions that keep them harmless are checked in every bench run by
   `scripts/check_survivors.sh`, which the mutant draw cannot run (`doc/test_plan.rst`).
 - No hand-off view has been loaded into a chip-level run.
 
-Rebuild cost: `make signoff` of `route-11` took 1 h 59 min at 8 threads: 56 min to the final
-report (34 min of it in detailed routing), 49 min in the ECO, 2 minutes for the views and 13
-minutes for the sign-off steps. Trials at the tree step ran beside it. The memory peak is 24.2
-GB, in the routers, so two routing runs cannot share a 48 GB machine.
+Rebuild cost: `make signoff` of `route-12` took 1 h 34 min at 8 threads: 56 min to the final
+report (34 min of it in detailed routing), 24 min in the ECO, 2 minutes for the views and 12
+minutes for the sign-off steps. The memory peak is 22.9 GB, in the routers, so two routing runs
+cannot share a 48 GB machine.
 
 RTL freeze: the RTL was frozen at commit 525c7ac. The register arrays were recoded afterwards
 for the sign-off's RTL reader (`runs/rtl_arrays.rst`). The frozen outline comes from 6,611 um2 of
