@@ -21,9 +21,9 @@ two rows in the east, with the bank data registers in the channels between facin
 Release 1.3 is commit 0474a9d. Its run `route-12` is one uninterrupted `make signoff` of that
 commit from a clean clone (build/ an empty link under /var/cache, HOME empty, 8 threads, with the
 sign-off steps and release run of `route-11` and the project's report scripts beside it, and no
-other router): 1 h 34 min, 22.9 GB peak, exit status 0. `signoff run --record` read SIGNOFF PASS (27 passed, the rest not
-applicable), `signoff run --release` on the same build read SIGNOFF PASS (28 passed), and the project's own
-14 steps passed. `signoff lock` reads LOCK PASS, and `signoff/pending` is empty. The record is
+other router): 1 h 34 min, 22.9 GB peak, exit status 0. `signoff run --record` read SIGNOFF
+PASS (27 passed, the rest not applicable), `signoff run --release` on the same build read
+SIGNOFF PASS (28 passed), and the project's own 14 steps passed. `signoff lock` reads LOCK PASS, and `signoff/pending` is empty. The record is
 `runs/route_7.rst`; the figures are in `runs/signoff.csv`.
 
 Releases 1.2 and 1.3 change the flow only: the RTL, the limits and the testbench are those of
