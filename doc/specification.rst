@@ -683,6 +683,55 @@ third of the drop is on the M2 follow-pins. With the rails swapped between strap
 These figures were taken on the routed layout of ``route-1-eco`` with M8, M9 and their vias rebuilt
 (``runs/ir_grid.rst``).
 
+Spare cells
+-----------
+
+Spare cells let the block take a late fix as a change of the metal and via layers alone. The
+fixes that this block is most likely to need are a register bit or a status flag on AXI4-Lite, a
+term in a clock gate's enable or in another control path, and a gate in the frame or tile
+control. A register bit needs a flip-flop, its write enable and a term in the read multiplexer.
+Each spare group therefore contains two scan flip-flops and nine gates, all tied low by one
+``TIELOx1``.
+
+========================  ======  ================================================
+Cell                      Count   For
+========================  ======  ================================================
+``SDFHx1``                2       a register bit or status flag, with scan
+``NAND2x1``, ``NOR2x1``   1 each  enables, decodes, and a flag's set or clear term
+``AND2x2``                1       a term in a clock gate's enable
+``AOI22x1``, ``OAI22x1``  1 each  a read multiplexer term, set and clear
+``AO22x1``                1       a write enable with a hold path
+``XOR2x1``                1       a compare or parity bit
+``INVx2``, ``BUFx2``      1 each  polarity, and drive for a longer net
+``TIELOx1``               1       ties every input of the group low
+========================  ======  ================================================
+
+The groups are placed after global placement, before detailed placement, by
+``flow/spares.tcl``. A staggered lattice 32 um along the rows and 28 um between rows puts each
+point of the core within 18.6 um of a lattice point, and a group goes on every point that has
+logic within 19 um. Two more groups go between the lattice points where the control and frame
+control logic is densest, and a group is added at the densest place still out of reach until
+every standard cell lies within 19 um of a group centre. The margin of 1 um up to the 20 um rule
+covers the group's width and later moves of the cells. On this floorplan the lattice starts
+12 um above the core's corner, which of the offsets on a 4 um grid needs the fewest groups.
+
+Every input of a spare is tied to its group's ``TIELOx1``, scan enable and scan input included,
+and every output is left open. The flip-flops' clock pins are the exception. Each joins the
+clock net of the nearest working flip-flop before the tree is built, because sign-off requires
+every register to be clocked in some mode. The tree builder then puts the spares on a leaf like
+any other flip-flop, and a change that uses one needs no new clock wiring. The spare flip-flops
+are on no scan chain, and the chain reorder and the scan test leave every ``spare_*`` instance
+out.
+
+Detailed placement legalizes the groups with the other cells, and the flow then sets each spare
+FIRM and lists it in ``spares.tsv`` beside the database. The gates, the tie cells and the tie
+nets are ``dont_touch``, so timing repair leaves them alone. The flip-flops are not, because the
+tree builder stops on a ``dont_touch`` sink (ODB-0370). ``scripts/check_spares.tcl`` compares the
+final database with the list (cell, place and orientation, FIRM, ``dont_touch`` on the gates),
+checks the ties, the flip-flops' clock nets, the open outputs and the chain list, measures every
+standard cell's distance to the nearest group, and reports the spares' share of the cells and
+their leakage.
+
 Timing closure after routing
 ----------------------------
 

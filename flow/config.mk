@@ -65,6 +65,10 @@ export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_DIR)/scan_swap.tcl)
 export PRE_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/bit_slices.tcl)
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 
+# Spare cells, added ahead of detailed placement and fixed after it
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+
 # Clock tree. The preparing hook gates every leaf, groups the leaf drivers and starts each
 # clock at a trunk, and the builder balances the trunk's net alone. The SRAM clock pins leave
 # the tree while it is built, and timing repair runs in the closing hook once the port delays

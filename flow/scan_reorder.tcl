@@ -58,9 +58,10 @@ foreach chain {0 1 2 3 4 5 6 7} {
     }
     dict set chains $chain $flops
 }
+# Leave out the spare flops, which sit on no chain
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }

@@ -22,7 +22,8 @@ proc draw_picture {} {
         u_corner_turn_reader* 4
         u_codebook*           5
         u_control*            6
-        u_frame_control*      7
+        u_frame_control*      6
+        spare_*               7
     }
     foreach {pattern group} $groups {
         select -type Inst -name $pattern -highlight $group

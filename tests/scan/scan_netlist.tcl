@@ -32,10 +32,20 @@ close $chain_file
 
 # Match the list against the storage cells of the database
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {[string match SDFH* $master]} {
+    if {[string match spare_* $name]} {
+        if {[string match SDFH* $master]} {
+            incr spare_flops
+        }
+        if {[dict exists $listed $name]} {
+            puts "scan_netlist: spare $name is on chain [dict get $listed $name]"
+            incr errors
+            dict unset listed $name
+        }
+    } elseif {[string match SDFH* $master]} {
         incr scan_flops
         if {![dict exists $listed $name]} {
             puts "scan_netlist: $name is on no chain"
@@ -51,7 +61,8 @@ dict for {name chain} $listed {
     puts "scan_netlist: chain $chain lists $name, which is no scan flop in the database"
     incr errors
 }
-puts "scan_netlist: $scan_flops scan flops in the database, [dict size $next_order] chains listed"
+puts "scan_netlist: $scan_flops scan flops in the database, $spare_flops spare flops off the chains,\
+    [dict size $next_order] chains listed"
 if {$errors} {
     error "$errors faults between the chain list and the database"
 }
