@@ -32,7 +32,7 @@ SYNTH_KEY := $(call inputs_hash,$(SYNTH_DONT_USE),flow/config.mk $(sort $(wildca
 FLOORPLAN_KEY := $(call inputs_hash,$(SYNTH_KEY) $(DONT_USE),flow/floorplan.tcl flow/pdn.tcl \
     flow/post_pdn.tcl flow/grid_ends.tcl flow/reserve_m7.tcl flow/scan_swap.tcl)
 PLACE_KEY := $(call inputs_hash,$(FLOORPLAN_KEY),$(wildcard flow/bit_slices.tcl) \
-    flow/scan_stitch.tcl flow/report_place.tcl)
+    flow/scan_stitch.tcl flow/spares.tcl flow/report_place.tcl)
 CTS_KEY := $(call inputs_hash,$(PLACE_KEY),flow/cts_prepare.tcl flow/cts_finish.tcl \
     flow/scan_reorder.tcl)
 ROUTE_KEY := $(call inputs_hash,$(CTS_KEY),flow/grt_prepare.tcl flow/fill.tcl)
@@ -93,15 +93,18 @@ $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/final-$(FINAL_KEY)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	touch $@
 
-# Hand-off views, one corner a session, then read back. The slow session writes the LEF.
+# Hand-off views, one mode and corner a session, then read back. The functional slow
+# session writes the LEF.
 VIEWS = $(CURDIR)/build/views
 $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	$(call clear_stamps,8)
 	rm -rf $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	    VIEW_CORNER=slow VIEWS_DIR=$(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	    VIEW_CORNER=fast VIEWS_DIR=$(VIEWS)
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
+	            VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) || exit 1; \
+	    done; \
+	done
 	cp $(FLOW_RESULTS)/6_eco.gds $(VIEWS)/mimo_decoder.gds
 	cp $(FLOW_RESULTS)/6_eco.v $(VIEWS)/mimo_decoder.v
 	cp constraints/func.sdc constraints/shift.sdc flow/bit_slices.tcl $(VIEWS)
@@ -109,6 +112,19 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	    VIEWS_DIR=$(VIEWS)
 	ls -l $(VIEWS)
 	touch $@
+
+# Copy the views that the repository keeps from build/views into views/. The sign-off
+# compares the two.
+COMMITTED_VIEWS = mimo_decoder.lef mimo_decoder_func_slow.lib mimo_decoder_func_fast.lib \
+    mimo_decoder_shift_slow.lib mimo_decoder_shift_fast.lib
+.PHONY: views-update
+views-update:
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	ls -l views
+
+# KLayout's Python module reads the GDS
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Full sign-off from a clean build. Every check runs, and the target fails if any failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_eco.odb
@@ -143,10 +159,14 @@ signoff-checks:
 	    check clock_tree_$$corner $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl \
 	        RUN_LOG_NAME_STEM=clock_tree_$$corner CLOCK_CORNER=$$corner ODB=$(FINAL_ODB); \
 	done; \
-	for script in bit_slices m7 codebook_transfer cells; do \
+	for script in bit_slices m7 codebook_transfer cells spares; do \
 	    check $$script $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_$$script.tcl \
 	        RUN_LOG_NAME_STEM=check_$$script ODB=$(FINAL_ODB); \
 	done; \
+	check view_timing $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_view_timing.tcl \
+	    RUN_LOG_NAME_STEM=check_view_timing VIEWS_DIR=$(VIEWS); \
+	check abstract env FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_abstract.py \
+	    $(VIEWS)/mimo_decoder.lef $(VIEWS)/mimo_decoder.gds; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

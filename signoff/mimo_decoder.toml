@@ -25,6 +25,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Hand-off views kept in views/ by make views-update, which must equal those that make views
+# builds from the same layout
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
 # Power from the sustained workload, from the frame strobe to the last word
 [power]
 mode = "func"

@@ -155,10 +155,14 @@ with the ASAP7 platform of the flow.
 | `make ci-flow` | synthesis through global placement, the flow's constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | the flow through detailed placement, with a timing report |
 | `make eco` | the post-route ECO, writing `6_eco.odb` and `6_eco.gds`. It repairs again, three rounds at most, while hold at any corner in either mode is under the flow's `HOLD_SLACK_MARGIN` |
-| `make views` | the hand-off views in `build/views` (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC, bit-slice script), read back by `scripts/check_views.tcl` |
+| `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty for both modes at SS and FF, netlist, SPEF, SDC, bit-slice script), read back by `scripts/check_views.tcl` |
+| `make views-update` | copies the LEF and the four Liberty views from `build/views` into `views/`, which the sign-off compares with the next build |
 | `make signoff` | every stage from a clean build to GDS, the ECO and the views, then `make signoff-checks` |
-| `make signoff-checks` | `signoff run --record` and the project's own checks on the database that the stages left, the clock slew at every clock pin at SS, typical and FF among them |
+| `make signoff-checks` | `signoff run --record` and the project's own checks on the database that the stages left, the clock slew at every clock pin at SS, typical and FF, the spare cells, and the views against flat timing and against the GDS among them |
 | `make picture` | the layout picture of the final database, `doc/images/routed.png`, drawn by `scripts/layout_picture.tcl` from `ODB` into `IMAGE` (without a display it needs `QT_QPA_PLATFORM=offscreen`) |
+| `scripts/check_spares.tcl` | the spare cells of `ODB` against `spares.tsv` beside it (`SPARES` replaces it): cell, place, orientation and FIRM status unchanged since detailed placement, `dont_touch` on the gates, inputs tied low, flip-flops on a clock net, outputs open, none on a scan chain, every standard cell within 20 um of a group. It reports the spares' share of the cells and their leakage at TT. Run it through the flow's Makefile |
+| `scripts/check_view_timing.tcl` | the Liberty views in `VIEWS_DIR` (`build/views` unless set) against flat timing of `NETLIST` and `SPEF` (the flow's `6_eco.v` and `6_eco.spef` unless set), in both modes at SS and FF, each corner in its own session, with the mode's SDC on the view's ports. It prints every port's setup and hold slack and clock to output by port group, and fails on a difference over 5 ps that it does not list with its cause, on a missing port, arc or file, or on a table it cannot read. Run it through the flow's Makefile |
+| `$PYTHON_EXE scripts/check_abstract.py LEF GDS` | the LEF abstract against the GDS, read with KLayout: SIZE against the die outline, every pin (VDD and VSS included) against a GDS pin shape of the same layer and rectangle with its label over it, and every M7 shape of the layout against the reserved tracks. It needs `FLOW_HOME` unless `--layer-map` and `--tech-lef` are given |
 | `scripts/check_scan.sh [ODB]` | the scan shift simulation through every chain of `ODB` (the final database unless given) with the chain list beside it. It needs `FLOW_HOME` |
 | `scripts/check_survivors.sh [OUT_DIR [RTL_DIR]]` | every bench run in Verilator with the survivor checks bound in, on the RTL in `RTL_DIR` (`rtl` unless given), writing to `OUT_DIR` (`build/check_survivors` unless given). It needs `FLOW_HOME` |
 | `scripts/icarus_build.sh OUT_DIR TOP TESTBENCH_FILE` | compiles the RTL that `design.json` lists with one testbench in Icarus, for `check_reset.sh` and `check_latency.sh` |
@@ -183,8 +187,9 @@ command line. `SPEF` is the database's name with `.spef` unless you set it.
 | `tb/` | the self-checking testbench |
 | `tests/` | the project's own simulations (reset, latency, scan) |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
-| `flow/` | the ORFS configuration and the Tcl hooks (floorplan, power grid, M7 reservation, scan, bit slices) |
+| `flow/` | the ORFS configuration and the Tcl hooks (floorplan, power grid, M7 reservation, scan, bit slices, spare cells, hand-off views) |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the table of runs and their records |
+| `views/` | the LEF abstract and the four Liberty views of the released layout, written by `flow/views.tcl` (`make views`, `make views-update`) |
