@@ -167,6 +167,8 @@ signoff-checks:
 	    RUN_LOG_NAME_STEM=check_view_timing VIEWS_DIR=$(VIEWS); \
 	check abstract env FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_abstract.py \
 	    $(VIEWS)/mimo_decoder.lef $(VIEWS)/mimo_decoder.gds; \
+	check chip_trial $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/chip_trial.tcl \
+	    RUN_LOG_NAME_STEM=chip_trial BLOCK_LEF=$(VIEWS)/mimo_decoder.lef; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -236,7 +236,29 @@ if {$mode eq "func" && $corner eq "slow"} {
             }
         }
         if {$layer eq $m7} {
-            set rects [cover_die $die [concat $holes $channels]]
+            # Draw the walls between the channels as minimum-width strips on the block's own
+            # tracks 3k+1 and 3k+2. The detailed router kept its first pass off the reserved
+            # tracks beside a 96 nm wall and took a few cascade wires round the block. The
+            # 32 nm gap between two strips holds no wire at minimum spacing.
+            set half_width [expr {[$m7 getWidth] / 2}]
+            set rects {}
+            foreach rect [cover_die $die [concat $holes $channels]] {
+                lassign $rect x1 y1 x2 y2
+                set first [expr {int(ceil(double($x1 + $half_width - $m7_origin) / $m7_pitch))}]
+                set last [expr {int(floor(double($x2 - $half_width - $m7_origin) / $m7_pitch))}]
+                set strips {}
+                for {set track $first} {$track <= $last} {incr track} {
+                    if {$track % 3} {
+                        set x [expr {$m7_origin + $track * $m7_pitch}]
+                        lappend strips [list [expr {$x - $half_width}] $y1 [expr {$x + $half_width}] $y2]
+                    }
+                }
+                if {[llength $strips] && [lindex $strips 0 0] == $x1 && [lindex $strips end 2] == $x2} {
+                    lappend rects {*}$strips
+                } else {
+                    lappend rects $rect
+                }
+            }
             set intruding [lsort -integer -index 1 [lsort -unique $intruding]]
             lappend rects {*}[lsort -integer -index 0 $intruding]
         } else {

@@ -206,20 +206,28 @@ if {$far} {
 puts [format "Spare share: %.2f%% of %d placed cells" \
     [expr {100.0 * [llength $spares] / ($cells + [llength $spares])}] [expr {$cells + [llength $spares]}]]
 
-# Report the spares' leakage. Every input is tied, so a spare switches nothing, and the
-# internal and switching columns here would only show the timer's default activity.
+# Report the spares' power at TT. Every input but the flip-flops' clock is tied, so the gates
+# draw leakage alone, and their internal column would only show the timer's default activity
+# on the tie nets. The flip-flops' internal power is their clock pins', counted at the full
+# clock rate as if every leaf gate were open.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
 sta::redirect_string_begin
 report_power -instances [get_cells spare_*] -digits 9
 set report [sta::redirect_string_end]
-set total 0.0
+set leakage_total 0.0
 set ties 0.0
+set clock_power 0.0
 set read 0
 foreach line [split $report \n] {
     if {[regexp {^\s*([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+(spare_\S+)\s*$} \
             $line -> internal switching leakage power name]} {
-        set total [expr {$total + $leakage}]
+        set leakage_total [expr {$leakage_total + $leakage}]
         if {[string match *_tie $name]} {
             set ties [expr {$ties + $leakage}]
+        }
+        if {[string match *_flop* $name]} {
+            set clock_power [expr {$clock_power + $internal}]
         }
         incr read
     }
@@ -228,7 +236,9 @@ if {$read != [llength $spares]} {
     fail "power read for $read of [llength $spares] spares"
 }
 puts [format "Spare leakage at TT: %.4f uW, of which the tie cells %.6f uW" \
-    [expr {$total * 1e6}] [expr {$ties * 1e6}]]
+    [expr {$leakage_total * 1e6}] [expr {$ties * 1e6}]]
+puts [format "Spare flip-flops' clock power at TT, every leaf gate open: %.4f mW" \
+    [expr {$clock_power * 1e3}]]
 
 if {$failures} {
     puts "check_spares: $failures checks FAILED"

@@ -278,7 +278,10 @@ foreach span [lsort -integer -index 0 $spans] {
 if {$x < $width} {
     lappend openings [list $x $width]
 }
+# A gap narrower than a minimum-width wire and its spacing on both sides holds no wire, as
+# between the two strips that make each wall.
 set channels 0
+set gaps 0
 set odd {}
 foreach opening $openings {
     lassign $opening x_min x_max
@@ -286,6 +289,8 @@ foreach opening $openings {
     set centre [expr {$m7_origin + $track * $reserved_pitch}]
     if {$x_min == max(0, $centre - $keep_out) && $x_max == min($width, $centre + $keep_out)} {
         incr channels
+    } elseif {$x_max - $x_min < 2 * $keep_out} {
+        incr gaps
     } else {
         lappend odd [format "%.3f to %.3f" [expr {$x_min / double($dbu)}] \
             [expr {$x_max / double($dbu)}]]
@@ -294,7 +299,7 @@ foreach opening $openings {
 set tracks [expr {($width + $keep_out - $m7_origin + $reserved_pitch - 1) / $reserved_pitch}]
 check {$channels == $tracks && [llength $odd] == 0} \
     "LEF M7 open exactly on the channels of the $tracks reserved tracks that reach the die,\
-    $channels found [lrange $odd 0 3]"
+    $channels found, $gaps gaps too narrow for a wire [lrange $odd 0 3]"
 check {[llength $m7_obstructions] > 0 && $wide == 0} \
     "LEF M7 obstructions at the minimum width for spacing, $wide of [llength $m7_obstructions] not"
 
