@@ -43,30 +43,30 @@ sign-off covers the skew up to that figure. A larger skew is not covered, and th
 view does not show these internal paths to the SoC.
 
 The insertion delay from each clock port to the block's flip-flops was measured on run
-``route-12`` (release 1.3, commit 0474a9d) with parasitics extracted from its routed layout
+``route-14`` (release 1.4, commit 77b9c8e) with parasitics extracted from its routed layout
 (``scripts/report_clock_tree.tcl``). Arrivals are taken midway between the early and the late
 analysis, so the derates do not count.
 
 ==========  ===========  ==========  ===========  ==========
 Clock       Mean at SS   Max at SS   Mean at FF   Max at FF
 ==========  ===========  ==========  ===========  ==========
-core_clk    284 ps       300 ps      175 ps       189 ps
-ctrl_clk    287 ps       296 ps      172 ps       180 ps
+core_clk    279 ps       289 ps      171 ps       182 ps
+ctrl_clk    288 ps       296 ps      171 ps       179 ps
 ==========  ===========  ==========  ===========  ==========
 
-The flip-flops of both clocks spread over 28.4 ps at SS and 28.3 ps at FF. The SRAMs are clocked
+The flip-flops of both clocks spread over 31.9 ps at SS and 23.5 ps at FF. The SRAMs are clocked
 ahead of them (the specification's clock tree section).
 
 Balance the SoC's tree so that the registers that face the block's ports are clocked with the
 block's mean arrival, because every port budget below counts from that arrival.
 
-Both Liberty views also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
+Every Liberty view also carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 ``core_clk`` and ``ctrl_clk``, which a chip-level tree builder can take as the pins' insertion
-delay. Note that these arcs come from the timing model's own analysis, with the constraints'
-derates read, and differ from the table. On the views of ``route-12`` the first entry of each
-table reads 173 ps (min) to 301 ps (max) on ``core_clk`` and 261 to 295 ps on ``ctrl_clk`` in the
-SS view, and 108 to 190 ps and 155 to 180 ps in the FF view. Each view is written in a session
-that has read only its own corner's Liberty, so the FF view carries FF delays.
+delay (see *Hand-off views*). On the views in ``views/`` the first entry of each rising table reads 173 ps (min) to 293 ps
+(max) on ``core_clk`` and 268 to 298 ps on ``ctrl_clk`` at SS, and 108 to 185 ps and 158 to
+180 ps at FF. These arcs come from the timing model's own analysis without the derates, and
+differ from the table above. Each view is written in a session that has read only its own
+corner's Liberty, so the FF views carry FF delays.
 
 In scan shift both clocks run at 250 MHz.
 
@@ -162,10 +162,10 @@ centres are at x = 0.016 + 0.192k um, 1,152 tracks from k = 0 to 1151, each over
 of the die. The block places no metal on them, supply included. Its own M7 wires and power straps
 use tracks 3k+1 and 3k+2.
 
-The LEF abstract leaves the reserved tracks open. Its M7 obstructions are the block's drawn M7
-shapes, and ``scripts/check_views.tcl`` checks that none comes nearer a reserved track than the
-layer's spacing. You can route the cascade buses over the block on those tracks without further
-blockages.
+The LEF abstract obstructs M7 everywhere except a 96 nm channel along each reserved track, and
+``scripts/check_views.tcl`` checks that the open spaces are exactly those channels. You can route
+the cascade buses over the block on those tracks without further blockages (see *Chip-level
+routing trial*).
 
 Power
 -----
@@ -258,32 +258,178 @@ The slot file is read from beside the database unless ``SLOTS`` names another. `
 runs the check on the final database. On ``route-2-eco`` it found all 2,112 slice flip-flops on
 their slots (worst distance 0.000 um).
 
+Spare cells
+-----------
+
+The block holds 42 groups of spare cells for changes of the metal and via layers alone, 504
+cells in all, or 1.0% of the placed cells. Each group ``spare_gNN`` contains two ``SDFHx1`` scan
+flip-flops, a ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``,
+``XOR2x1``, ``INVx2`` and ``BUFx2``, and the ``TIELOx1`` that ties their inputs low through the
+net ``spare_gNN_tie_lo``. Every standard cell lies within 20 um of a group, and the groups are
+denser over the control logic in the north-west. The spare flip-flops are clocked from the leaf
+of their nearest working flip-flop, are on no scan chain, and have their data, scan enable and
+scan input tied low. The flow writes ``spares.tsv`` beside the database with each spare's cell,
+place and orientation. To use a spare, disconnect the inputs that the change needs from the tie
+net and route the new nets. The spares are FIRM and keep their places.
+
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final database into ``build/views`` and then reads
-them back with ``scripts/check_views.tcl``. Both Liberty views are written from the functional
-constraints, so ``scan_en`` has no arc in them, and no view exists for the shift mode.
+``make views`` writes the hand-off views of the final database into ``build/views`` and reads
+them back with ``scripts/check_views.tcl``. The LEF and the four Liberty views are also kept in
+``views/``, and the sign-off compares those copies with the views that it builds from the same
+layout, the LEF exactly and the Liberty figures within 1%. After a new layout, run ``make views``
+and ``make views-update``, and commit the copies. Each of the five files begins with a comment
+that names ``flow/views.tcl`` as its generator and carries no date or path, and the arcs of
+each pin are written in a fixed order, so a rebuild of the same layout gives the same files.
 
-===========================  ==================================  ====================================================
-File                         Contents                            Read back
-===========================  ==================================  ====================================================
-``mimo_decoder.gds``         layout of the final database        present only
-``mimo_decoder.lef``         abstract, M7 reservation left open  size equals the die, pins match the netlist's ports
-                                                                 and directions, every signal pin on the edge, VDD
-                                                                 and VSS supply pins, no M7 shape on a reserved track
-``mimo_decoder_slow.lib``    timing model at SS                  area equals the die, pins match the netlist, setup
-                                                                 and hold at every functional input and clock to
-                                                                 output at every output against its own clock, clock
-                                                                 tree arcs at both clocks
-``mimo_decoder_fast.lib``    timing model at FF                  as the SS view
-``mimo_decoder.v``           netlist of the final database       linked against the cell and SRAM libraries
-``mimo_decoder.spef``        parasitics of the routed layout     every driver with a load annotated
-``func.sdc``, ``shift.sdc``  constraints by mode                 present only
-``bit_slices.tcl``           bit-slice placement script          not checked
-===========================  ==================================  ====================================================
+===============================  ===============================  ==================================================
+File                             Contents                         Read back
+===============================  ===============================  ==================================================
+``mimo_decoder.gds``             layout of the final database     pins and labels against the LEF, M7 against the
+                                                                  reserved tracks (``scripts/check_abstract.py``)
+``mimo_decoder.lef``             abstract, M7 channels left open  under 2 MB, size equals the die, pins match the
+                                                                  netlist's ports and directions, every signal pin
+                                                                  on the edge and clear of obstructions by the
+                                                                  layer's spacing, VDD and VSS supply pins, M1 to M9
+                                                                  obstructed, M7 open exactly on the reserved
+                                                                  channels at minimum-width design rules
+``mimo_decoder_func_slow.lib``   functional timing model at SS    area equals the die, pins match the netlist, setup
+                                                                  and hold at every functional input and clock to
+                                                                  output at every output against its own clock,
+                                                                  clock tree arcs at both clocks
+``mimo_decoder_func_fast.lib``   functional timing model at FF    as the functional SS view
+``mimo_decoder_shift_slow.lib``  scan shift timing model at SS    as the functional SS view at every port, scan
+                                                                  ports included, with ``scan_en`` against both
+                                                                  clocks
+``mimo_decoder_shift_fast.lib``  scan shift timing model at FF    as the shift SS view
+``mimo_decoder.v``               netlist of the final database    linked against the cell and SRAM libraries
+``mimo_decoder.spef``            parasitics of the routed layout  every driver with a load annotated
+``func.sdc``, ``shift.sdc``      constraints by mode              present only
+``bit_slices.tcl``               bit-slice placement script       not checked
+===============================  ===============================  ==================================================
 
-Both Liberty views carry the die's area and VDD and VSS as supply pins. The netlist has no supply
-ports. On the views of ``route-2-eco`` the read-back passed all 32 of its checks. No view has been
-loaded into a chip-level run, the GDS has not been read back beyond its presence, and the
-Liberty arcs have not been compared with the block's own timing.
+Liberty views
+~~~~~~~~~~~~~
+
+There is one timing model for each mode and corner, each written in an OpenROAD session that has
+loaded only that corner's libraries. The functional views hold ``scan_en`` low by case analysis,
+so it has no arc in them. The shift views leave it free and time it against both clocks, because
+an ICG whose test enable is held high passes no clock edge in the timer and its registers would
+drop out of the model. Use the shift views to time scan shift at chip level.
+
+Each model is written without the mode's driving cells and port loads, because your own drivers
+and loads are counted when you time the SoC. Each input is characterised instead at the
+transition that a ``BUFx2_ASAP7_75t_L`` gives it in the block. ``write_timing_model`` reads no
+timing derate, so the setup and hold values are timed again with the mode's derates and written
+into the model. Clock uncertainty is left out of the views, so you must apply your own.
+
+Every view carries the die's area, VDD and VSS as supply pins, and ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on both clocks, which a chip-level tree builder can take as the
+pins' insertion delay. Note that these arcs come from the model's own analysis without the
+derates, and differ from the insertion table in *Clocks*.
+
+Views against the block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_view_timing.tcl`` times the block twice in each mode at SS and FF, each corner in
+a session of its own. The first time is flat, from the final netlist and SPEF with the mode's
+constraints. The second is as its Liberty view alone, in a top whose ports carry the same
+constraints, drivers and loads. The port budgets that ``at_mean_arrival`` sets in the flat
+session are given to the view's session as numbers, because a model has no registers to measure.
+The script compares every input's setup and hold slack and every output's latest and earliest
+clock to output, and fails on a difference over 5 ps that it does not list with its cause.
+
+The table gives the largest difference in each port group, view minus block in ps at SS / FF,
+over both modes, on the views of ``route-14``. A positive difference in slack means that the view
+promises more slack than the block has. The check compared 1,808 arcs and passed.
+
+==============================  ===========  ===========  ======================  ========================
+Ports                           Setup slack  Hold slack   Latest clock to output  Earliest clock to output
+==============================  ===========  ===========  ======================  ========================
+``s_axis_*``                    +0.9 / +0.5  +2.4 / +1.6  -3.6 / -3.7             +19.6 / +8.0
+``m_axis_*``                    -0.6 / -0.2  +0.9 / +0.3  -3.5 / -4.0             +26.2 / +12.8
+``s_axil_*``                    +0.5 / +0.2  +0.6 / +0.3  -1.5 / -1.4             +26.1 / +13.1
+``frame_start``                 +0.8 / +0.4  +0.5 / +0.2
+``core_rst_n``, ``ctrl_rst_n``  +0.9 / +0.5  +0.8 / +0.6
+``scan_*``                      +0.9 / +0.5  +0.5 / +0.2  -0.7 / -0.7             +23.6 / +12.6
+==============================  ===========  ===========  ======================  ========================
+
+The earliest clock to output is the one listed difference. The view has one clock-to-output arc
+for each output, taken from the late analysis with the cells' upper pin capacitances, and the
+block's earliest arrival uses the lower ones. Hold slack at the flip-flops that capture the
+block's outputs is therefore overstated by up to the figure in the last column, and you should
+add it as hold margin there.
+
+Abstract against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M9 across the die, with an opening at the layer's minimum spacing
+around each pin. You reach the signal pins on their own layer from outside the edge, and the
+supply straps from above. On M7 a 96 nm channel is left open along every reserved track over the
+full height, which holds a 32 nm wire at 32 nm spacing from the block's metal. The M7 obstruction
+between two channels is drawn as two minimum-width strips on the block's own tracks 3k+1 and
+3k+2, and the 32 nm gap between them holds no wire. The die is 1,152
+reserved pitches wide, so the last 32 nm at the east edge are open as well, for the reserved
+track 16 nm beyond it. The obstructions carry ``DESIGNRULEWIDTH`` at each layer's minimum width.
+Your router must honour it, or it applies the 72 nm wide-metal spacing and finds the channels
+and pin openings closed.
+
+``scripts/check_abstract.py`` reads the GDS with KLayout and the platform's layer map. It compares
+the macro's SIZE with the die outline on the DIEAREA layer, and it requires every LEF pin
+rectangle, VDD and VSS included, to match a pin shape of the GDS top cell on the same layer, with
+the pin's label over it. Rectangles must agree exactly unless you give ``--tolerance`` in nm.
+Every M7 shape of the layout is then checked against the reserved tracks with the keep-out that
+``scripts/check_m7.tcl`` uses, 0.048 um each side of a reserved centre. The check does not read
+the abstract's obstructions, which ``scripts/check_views.tcl`` covers.
+
+On the views of ``route-14`` it matched all 235 pins (233 signal pins, VDD and VSS, 253
+rectangles) with their labels, and none of the 3,976 M7 shapes of the layout came near a reserved
+track.
+
+Chip-level routing trial
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/chip_trial.tcl`` routes a top that holds nothing but the block's LEF abstract, so that
+you can see whether a router reaches every pin and crosses the block on the reserved tracks.
+The block is fixed in the middle of a die with a margin of 20.16 um on every side (20 um rounded
+up to 0.192 um, a common multiple of the M4 to M7 pitches). Each signal pin is joined to a port
+on its own side, and a cascade wire runs on M7 from the south edge to the north edge on every
+reserved track that the abstract leaves free. Global routing runs on M4 to M7 and detailed
+routing on four threads, and the trial fails on any overflow, any router marker, a signal pin
+without a routed net or a cascade wire that leaves its track over the block. It then extracts
+the top with the platform's rules and reports each cascade wire's delay at SS, driven by a
+``BUFx4_ASAP7_75t_L`` at the south port into one BUFx4 input (0.526 fF) at the north port.
+
+OpenROAD's global router closes every gcell that a macro obstruction touches, so it cannot see
+the 96 nm channels of M7 over the block. The trial therefore guides each cascade wire straight
+up its track, and your own top needs the same guides or the buses drawn as fixed wires.
+
+=======================================  ==============================  ==============================
+Figure                                   Abstract with 96 nm M7 walls    Abstract with the walls as
+                                         (commit 77b9c8e)                strips (``views/``, route-14)
+=======================================  ==============================  ==============================
+Signal pins routed                       233 of 233                      233 of 233
+Reserved tracks free                     1,152 of 1,152                  1,152 of 1,152
+Cascade wires on their tracks            1,149                           1,152, all straight
+Overflow, router markers                 0, 0                            0, 0
+Cascade wire delay at SS, min/mean/max   38.1, 43.5, 47.2 ps             39.3, 44.2, 45.5 ps
+Elmore delay, min/mean/max               25.7, 33.0, 34.7 ps             27.1, 36.6, 37.8 ps
+Trial time at four threads               881 s                           448 s
+=======================================  ==============================  ==============================
+
+Every reserved track is free, because the abstract's only M7 shapes are the obstructions between
+the channels, no pin is on M7 and the supply pins are on M9. With the walls drawn 96 nm wide,
+the detailed router kept its first pass off the reserved tracks beside them and took the wires
+of tracks 0, 1 and 1151 round the block's edges, so the trial failed. ``flow/views.tcl`` now
+draws each wall as two minimum-width strips on the block's own tracks 3k+1 and 3k+2, whose 32 nm
+gap holds no wire, and every wire crosses straight. The delays are estimates, because the
+abstract carries none of the block's own M7 wires, which lie 32 nm from each cascade wire, and
+the extraction counts coupling between cascade wires only.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+No DRC has been run on the block's GDS merged into a top level, and no chip-level run has timed
+the SoC with these views. The routing trial uses the LEF alone, so it shows that the abstract is
+routable, not that the GDS under it is clean against the top's wires.

@@ -395,7 +395,7 @@ Part                                               SS
 H-tree and groups, after balance                   20 ps
 Leaf driver delay, 8 to 32 flip-flops              8 ps
 Wire within a leaf of 30 um                        3 ps
-Balance of the two clocks, and routing's shift    5 ps
+Balance of the two clocks, and routing's shift     5 ps
 Total                                              36 ps
 =================================================  ========
 

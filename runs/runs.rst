@@ -65,6 +65,10 @@ route-10             GDS, sign-off     2       50,086  +34.5      0         +11.
 cts-t26 to cts-t29   clock tree        2                                                          clock 3.56 to 3.93 mW
 route-11             GDS, sign-off     2       50,086  +34.5      0         +10.7  0         0    7,156 (cells), 55.1%, PASS
 route-12             GDS, sign-off     2       49,917  +38.0      0         +11.3  0         0    6,995 (cells), 54.5%, PASS
+spares-tied          global route      2       50,471                              0              spare clocks tied, early FAIL
+spares-clocked       global route      2       50,400  +10.6      0                0              54.8%, 903 hold buffers
+route-13             GDS, sign-off     2       50,421  +35.8      0         +11.0  0         0    7,070 (cells), 54.8%, PASS
+route-14             GDS, sign-off     2       50,421  +35.8      0         +11.0  0         0    7,070 (cells), 54.8%, PASS
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -91,3 +95,6 @@ Records:
   kind, clock branch and clock gate.
 * :doc:`route_7`: the clock tree gated at the leaves, its trials and the clean runs of its
   commits (``cts-t1`` to ``cts-t29``, ``route-7`` to ``route-12``).
+* :doc:`route_13`: the spare cells, the views proven against the block, the GDS and a
+  chip-level router, and the clean run of release 1.4 (``spares-tied``, ``spares-clocked``,
+  ``route-13``, ``route-14``).
