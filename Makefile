@@ -126,15 +126,30 @@ views-update:
 # KLayout's Python module reads the GDS
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Full sign-off from a clean build. Every check runs, and the target fails if any failed.
+# Full sign-off from a clean build: release 1.4's layout, then release 1.5's patch on it. Every
+# check of both releases runs, and the target fails if any failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_eco.odb
 SIGNOFF_LOGS = $(CURDIR)/build/signoff/logs
 signoff:
-	rm -rf $(FLOW_WORK) $(VIEWS) $(SIGNOFF_LOGS)
+	rm -rf $(FLOW_WORK) $(VIEWS) $(SIGNOFF_LOGS) $(ECO_WORK) $(ECO_SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory final views
-	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-checks || status=1; \
+	exit $$status
 
-# The sign-off steps alone, on the database that the stages left
+# The sign-off steps alone, on the database that the stages left. The settings below select
+# release 1.4, and eco-signoff-checks sets them for release 1.5.
+SIGNOFF_CONFIG = signoff/mimo_decoder.toml
+SIGNOFF_OUT = build/signoff/full
+SIGNOFF_ODB = $(FINAL_ODB)
+SIGNOFF_VIEWS = $(VIEWS)
+SIGNOFF_DESIGN = design.json
+SIGNOFF_RTL = rtl
+SIGNOFF_BUILD = build
+SIGNOFF_ORFS = $(ORFS)
+USED_SPARES =
 signoff-checks:
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; passed=0; \
 	check() { \
@@ -146,31 +161,103 @@ signoff-checks:
 	    fi; \
 	    tail -n 3 $(SIGNOFF_LOGS)/$$name.log; \
 	}; \
-	check signoff signoff run signoff/mimo_decoder.toml --record --out build/signoff/full; \
+	export DESIGN_JSON=$(SIGNOFF_DESIGN) CHECK_BUILD=$(SIGNOFF_BUILD) USED_SPARES=$(USED_SPARES); \
+	check signoff signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT); \
 	check reset scripts/check_reset.sh; \
 	check latency scripts/check_latency.sh; \
-	check survivors env FLOW_HOME=$(FLOW_HOME) scripts/check_survivors.sh; \
-	check scan env FLOW_HOME=$(FLOW_HOME) scripts/check_scan.sh $(FINAL_ODB); \
+	check survivors env FLOW_HOME=$(FLOW_HOME) scripts/check_survivors.sh \
+	    $(SIGNOFF_BUILD)/check_survivors $(SIGNOFF_RTL); \
+	check scan env FLOW_HOME=$(FLOW_HOME) scripts/check_scan.sh $(SIGNOFF_ODB); \
 	for corner in slow typical fast; do \
-	    check clock_slew_$$corner $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl \
-	        RUN_LOG_NAME_STEM=clock_slew_$$corner CLOCK_CORNER=$$corner ODB=$(FINAL_ODB); \
+	    check clock_slew_$$corner $(SIGNOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl \
+	        RUN_LOG_NAME_STEM=clock_slew_$$corner CLOCK_CORNER=$$corner ODB=$(SIGNOFF_ODB); \
 	done; \
 	for corner in slow fast; do \
-	    check clock_tree_$$corner $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl \
-	        RUN_LOG_NAME_STEM=clock_tree_$$corner CLOCK_CORNER=$$corner ODB=$(FINAL_ODB); \
+	    check clock_tree_$$corner $(SIGNOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl \
+	        RUN_LOG_NAME_STEM=clock_tree_$$corner CLOCK_CORNER=$$corner ODB=$(SIGNOFF_ODB); \
 	done; \
 	for script in bit_slices m7 codebook_transfer cells spares; do \
-	    check $$script $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_$$script.tcl \
-	        RUN_LOG_NAME_STEM=check_$$script ODB=$(FINAL_ODB); \
+	    check $$script $(SIGNOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_$$script.tcl \
+	        RUN_LOG_NAME_STEM=check_$$script ODB=$(SIGNOFF_ODB); \
 	done; \
-	check view_timing $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_view_timing.tcl \
-	    RUN_LOG_NAME_STEM=check_view_timing VIEWS_DIR=$(VIEWS); \
+	check view_timing $(SIGNOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_view_timing.tcl \
+	    RUN_LOG_NAME_STEM=check_view_timing VIEWS_DIR=$(SIGNOFF_VIEWS); \
 	check abstract env FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_abstract.py \
-	    $(VIEWS)/mimo_decoder.lef $(VIEWS)/mimo_decoder.gds; \
-	check chip_trial $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/chip_trial.tcl \
-	    RUN_LOG_NAME_STEM=chip_trial BLOCK_LEF=$(VIEWS)/mimo_decoder.lef; \
+	    $(SIGNOFF_VIEWS)/mimo_decoder.lef $(SIGNOFF_VIEWS)/mimo_decoder.gds; \
+	check chip_trial $(SIGNOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/chip_trial.tcl \
+	    RUN_LOG_NAME_STEM=chip_trial BLOCK_LEF=$(SIGNOFF_VIEWS)/mimo_decoder.lef; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release 1.5's sign-off steps: its own configuration, the patched RTL and testbench, the patched
+# layout and its views, and the spares in use
+ECO_SIGNOFF_LOGS = $(CURDIR)/build/signoff/eco_logs
+eco-signoff-checks:
+	$(MAKE) --no-print-directory signoff-checks SIGNOFF_CONFIG=signoff/mimo_decoder_eco.toml \
+	    SIGNOFF_OUT=build/signoff/eco SIGNOFF_LOGS=$(ECO_SIGNOFF_LOGS) \
+	    SIGNOFF_ODB=$(ECO_RESULTS)/6_eco.odb SIGNOFF_VIEWS=$(ECO_VIEWS) \
+	    SIGNOFF_DESIGN=eco/design.json SIGNOFF_RTL=$(ECO_SOURCES)/rtl SIGNOFF_BUILD=$(ECO_WORK) \
+	    SIGNOFF_ORFS='$(ECO_ORFS)' USED_SPARES=$(ECO_RESULTS)/eco_spares.tsv
+
+# Release 1.5, a metal-only change on release 1.4's routed database. The RTL, model and
+# testbench are copied with the patches in eco/ applied, the patched RTL is synthesized for the
+# equivalence check, eco/patch.tcl connects the spare cells, and eco/route.tcl routes the changed
+# nets alone. The stages always run again, since together they take a few minutes.
+ECO_WORK = $(CURDIR)/build/eco
+ECO_SOURCES = $(ECO_WORK)/src
+ECO_FLOW = $(ECO_WORK)/flow
+ECO_RESULTS = $(ECO_FLOW)/results/asap7/mimo_decoder/base
+ECO_VIEWS = $(ECO_WORK)/views
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/eco/config.mk WORK_HOME=$(ECO_FLOW) NUM_CORES=$(FLOW_THREADS) \
+    DONT_USE_CELLS="$(DONT_USE)"
+.PHONY: eco-sources eco-synth eco-layout eco-views eco-views-update eco eco-signoff-checks
+
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl model tb $(ECO_SOURCES)
+	for part in rtl model tb; do \
+	    patch -p1 -d $(ECO_SOURCES) < eco/$$part.patch || exit 1; \
+	done
+
+eco-synth: eco-sources
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+# The patch reads release 1.4's final database, which the base stages leave in FLOW_RESULTS
+eco-layout:
+	test -f $(FINAL_ODB)
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_eco*
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl RUN_LOG_NAME_STEM=eco_patch \
+	    BASE_RESULTS=$(FLOW_RESULTS) PATCH_FILE=$(CURDIR)/eco/patch.tsv
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_route \
+	    BASE_RESULTS=$(FLOW_RESULTS)
+	cp $(FLOW_RESULTS)/spares.tsv $(FLOW_RESULTS)/bit_slices.tsv $(ECO_RESULTS)
+
+eco-views:
+	rm -rf $(ECO_VIEWS)
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
+	            VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS) || exit 1; \
+	    done; \
+	done
+	cp $(ECO_RESULTS)/6_eco.gds $(ECO_VIEWS)/mimo_decoder.gds
+	cp $(ECO_RESULTS)/6_eco.v $(ECO_VIEWS)/mimo_decoder.v
+	cp constraints/func.sdc constraints/shift.sdc flow/bit_slices.tcl $(ECO_VIEWS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views \
+	    VIEWS_DIR=$(ECO_VIEWS)
+	ls -l $(ECO_VIEWS)
+
+# No pin moves, so release 1.5 keeps release 1.4's abstract, and eco/views holds the Liberty
+eco-views-update:
+	mkdir -p eco/views
+	cp $(addprefix $(ECO_VIEWS)/,$(filter %.lib,$(COMMITTED_VIEWS))) eco/views/
+	ls -l eco/views
+
+eco: eco-synth eco-layout eco-views
 
 # Synthesis through global placement, the flow's own checks in both modes, the early
 # sign-off and the floorplan check, all on the globally placed database. The stage reports
@@ -195,6 +282,12 @@ check-floorplan:
 picture:
 	QT_QPA_PLATFORM=offscreen ODB=$(FINAL_ODB) IMAGE=$(CURDIR)/doc/images/routed.png \
 	    openroad -exit -no_splash scripts/layout_picture.tcl
+
+# Release 1.5's layout picture, with the spares in use and their new nets marked
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen ODB=$(ECO_RESULTS)/6_eco.odb IMAGE=$(CURDIR)/doc/images/routed_eco.png \
+	    USED_SPARES=$(ECO_RESULTS)/eco_spares.tsv openroad -exit -no_splash scripts/layout_picture.tcl
 
 # Continuous integration: the function checks in signoff, the project's own RTL checks and
 # the flow through global placement with its early sign-off and floorplan check

@@ -64,20 +64,21 @@ or were at risk, with the change that followed and the run that measured it (``r
 Row    Failing case                              Severity  Fix                                       Covered by
 =====  ========================================  ========  ========================================  ========================================
 DR15   The skew among flip-flops at SS adds up   Serious   Leaves of under 8 flops are merged into   Skew among flip-flops at SS in the clock
-       to about 50 ps against the aim of                   a neighbour of the same gate, a leaf of   tree report: 42.3 ps on the routed layout of ``route-8``, 28.2 ps among the gated flip-flops of ``core_clk``; 50.7 ps on ``route-9``, whose two clocks came out 9.5 ps apart. Open
-       45.5 ps. The split makes 522 leaves, 27             up to six gets ICGx5 or BUFx8, the leaf
-       of them of 1 or 2 flops, so ICGx8DC                 drivers are grouped by four behind
-       delay spans 18 to 33 ps. A builder leaf             BUFx12 cells, and the two levels above
-       of 1 to 6 sinks loads its BUFx12 with 8             them are balanced by size. The SRAMs
-       to 45 fF (32 to 50 ps). BUFx16f is 5 ps             hang on feeds of their own
-       slower than the gate on a small leaf,
-       and an SRAM branch adds 1 to 4 ps to
-       the nets it hangs on
+       to about 50 ps against the aim of 45.5              a neighbour of the same gate, a leaf of   tree report: 31.9 ps on the routed
+       ps. The split makes 522 leaves, 27 of               up to six gets ICGx5 or BUFx8, the leaf   layout of ``route-14`` (sign-off reads 25.1
+       them of 1 or 2 flops, so ICGx8DC delay              drivers are grouped by four behind        ps), after 42.3 ps on ``route-8`` and 50.7
+       spans 18 to 33 ps. A builder leaf of 1              BUFx12 cells, and the two levels above    ps on ``route-9``. Closed
+       to 6 sinks loads its BUFx12 with 8 to 45            them are balanced by size. The SRAMs
+       fF (32 to 50 ps). BUFx16f is 5 ps slower            hang on feeds of their own
+       than the gate on a small leaf, and an
+       SRAM branch adds 1 to 4 ps to the nets
+       it hangs on
 DR16   A builder leaf BUFx12 that drives six     Serious   A group holds at most four gate inputs    The clock slew check at every pin of the
-       ICGx8DC (34.5 fF of pins) over 60 um of             (about 30 fF). The builder's lowest nets  tree at SS, typical and FF, on global
-       M5 (10.3 fF) gives 56 ps at SS at the               still drive up to 15 groups across about  routing's estimate in the trials and on
-       far gate, and 72 ps with 85 um of wire              40 x 40 um, so its nets are routed at     the routed layout: on ``route-8`` 7 pins over 60 ps at SS, all on one lowest net of 11 groups that the split did not reach; on ``route-9`` every lowest net under 60 ps, one SRAM feed at 76.6 ps. Open
-                                                           double width
+       ICGx8DC (34.5 fF of pins) over 60 um of             (about 30 fF). The builder's lowest nets  tree at SS, typical and FF on the routed
+       M5 (10.3 fF) gives 56 ps at SS at the               still drive up to 15 groups across about  layout of ``route-14``: the worst pin reads
+       far gate, and 72 ps with 85 um of wire              40 x 40 um, so its nets are routed at     55.5, 48.8 and 47.3 ps, none over 60 ps,
+                                                           double width                              after 7 pins over 60 ps on ``route-8``.
+                                                                                                     Closed
 DR17   The trunk BUFx12 that drives 100 um of    Serious   A second trunk BUFx12 midway, on both     The clock slew check at the trunk
        M5 from the pin to the tree's root gives            clocks, both held in place                buffers: both trunks under 60 ps at every corner on ``route-8``
        58.3 ps at SS, and 77 ps at 120 um

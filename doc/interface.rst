@@ -95,7 +95,7 @@ Byte addresses, 32-bit registers. Fields not listed read 0.
 =======  ==============  ======  =======  =================================================
 Offset   Name            Access  Reset    Fields
 =======  ==============  ======  =======  =================================================
-0x000    ID              RO      see      [31:16] 0x4D44, [15:8] version 1, [7:0] LANES
+0x000    ID              RO      see      [31:16] 0x4D44, [15:8] version, [7:0] LANES
 0x004    CONTROL         RW      0        [0] ENABLE, [10:8] SHIFT
 0x008    TILES           RW      1        [7:0] tiles of 128 bins in a frame
 0x00C    PHASE_SEED      RW      0        [31:0] phase generator seed
@@ -115,10 +115,17 @@ Bit    Name           Access  Meaning
 1      CORE_RESET     RO      the core domain is in reset
 8      RESTART        W1C     an early strobe restarted a frame
 9      TLAST_ERROR    W1C     ``s_axis_tlast`` disagreed with the sample count
+10     SATURATED      W1C     a decoded result saturated in the final rounding (release 1.5)
 =====  =============  ======  ==================================================================
 
 The sticky bits, RESTART_COUNT and FRAME_COUNT live in the core domain and clear on a core reset.
 When an event and a write of 1 meet in the same cycle, the event wins and the bit stays set.
+
+ID's version field reads 1 in release 1.4 and 2 in release 1.5, which adds SATURATED. In release
+1.4 bit 10 of STATUS reads 0. SATURATED is set when the rounding of a lane's result, in I or in
+Q, lies outside -32768 to 32767 and the result is clamped to a bound. A result that rounds to
+exactly 32767 or -32768 does not set it. The specification gives the core cycle in which the bit is
+set.
 
 Requests that meet
 ------------------

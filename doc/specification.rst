@@ -732,6 +732,158 @@ checks the ties, the flip-flops' clock nets, the open outputs and the chain list
 standard cell's distance to the nearest group, and reports the spares' share of the cells and
 their leakage.
 
+Release 1.5
+-----------
+
+Release 1.5 adds the SATURATED status bit (STATUS bit 10) and reads version 2 in ID. It is made
+on release 1.4's routed layout as a change of the metal and via layers alone, with 29 of the
+spare cells. Release 1.4's RTL, scripts and layout stay as they are. The RTL change is
+``eco/rtl.patch``, the model and testbench changes are ``eco/model.patch`` and ``eco/tb.patch``,
+and ``make eco-sources`` applies them to copies in ``build/eco/src``. ``eco/patch.tsv`` gives
+every connection that the change makes on release 1.4's netlist, and ``eco/patch.tcl`` makes them
+on the routed database.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+A result saturates when ``rhe(acc[t], 13 + SHIFT)`` lies outside -32768 to 32767, in I or in Q.
+A result that rounds to exactly 32767 or -32768 does not saturate. Each lane registers a flag
+beside its result, on the result register's clock, so the flag always belongs to the result
+beside it. The sticky bit in frame control is set on the next core edge when a lane's
+``result_valid`` is high with its flag set. The bit is therefore set one core cycle after the
+result register takes the saturated result. Counted from the core edge that accepts the lane's
+symbol 3 sample of the bin (sample ``3L + r`` of lane ``r``), the sticky bit is loaded at edge
+``11 + t`` for transmitter ``t``, and a STATUS read from that cycle on returns bit 10 set. The
+accumulators' partial sums never reach the compare, so a partial sum out of range sets nothing.
+
+The clear follows bits 8 and 9. A write of 1 to bit 10 with ``s_axil_wstrb[1]`` set registers
+``saturated_clear`` in the control domain for one control cycle, and frame control acts on the
+first of its two core cycles only (``saturated_clear`` high and its registered copy low). In that
+cycle an event sets the bit again, so the event wins. A core reset clears the bit.
+
+Patch on release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+The patch taps the nets of release 1.4's netlist in the table below. Synthesis and repair named
+them, so each was found by simulating release 1.4's netlist against the RTL's signals on random
+register states, and the equivalence check proves the result.
+
+======================  ==================================================  ====================
+Net                     Function                                            Driver
+======================  ==================================================  ====================
+``_45045_``             lane 0 I rounds above 32767, inverted                ``_85567_`` OAI21
+``_44541_``             lane 0 Q rounds above 32767, inverted                ``_85046_`` OAI21
+``_45032_``             lane 0 I rounds below -32768                         ``_85554_`` AOI21
+``_44550_``             lane 0 Q rounds below -32768                         ``_85055_`` AOI21
+``_43992_``             lane 1 I rounds above 32767, inverted                ``_84481_`` OAI21
+``_43471_``             lane 1 Q rounds above 32767, inverted                ``_83943_`` OAI21
+``_43979_``             lane 1 I rounds below -32768                         ``_84468_`` AOI21
+``_43458_``             lane 1 Q rounds below -32768                         ``_83930_`` AOI21
+``_00410_``             lane 0 ``result_valid``, inverted                    flip-flop QN
+``_00403_``             lane 1 ``result_valid``, inverted                    flip-flop QN
+``net4560``             core reset, inverted                                 ``place4562`` BUF
+``_16668_``             ``write_address[4]``                                 ``_55645_`` INV
+``_16673_``             ``write_address[2]``                                 ``_55652_`` INV
+``_05074_``             ``write_address[3]``, inverted                       flip-flop QN
+``_45264_``             write ready to a register address                    ``_85841_`` AND4
+``_05108_``             ``write_strobe[1]``, inverted                        flip-flop QN
+``_05096_``             ``write_data[10]``, inverted                         flip-flop QN
+``net4557``             ``read_waiting``, inverted                           ``place4559`` BUF
+``net3329``             read from a register address                         ``place3331`` BUF
+``net3650``             ``read_address[4]``                                  ``place3652`` BUF
+``_16826_``             ``read_address[2]`` and not ``read_address[3]``      ``_55828_`` NOR2
+``_16686_``             ``read_address[4:2]`` is 0                           ``_55668_`` AND3
+``_16837_``             read data bit 10 of release 1.4                      ``_55839_`` AO32
+``_16861_``             read data bit 8 of release 1.4                       ``_55865_`` AO32
+``_16849_``             read data bit 9 of release 1.4                       ``_55852_`` AO32
+======================  ==================================================  ====================
+
+Five spare flip-flops and 24 spare gates take the new logic. The flip-flops' inputs have no
+reset, so the sticky bit's next state is gated with the inverted core reset.
+
+===================  =======  ===============  ================================  ======================================
+Spare                Cell     Place (um)       Clock leaf                        Function
+===================  =======  ===============  ================================  ======================================
+``spare_g16_and``    AND2     97.7, 69.7                                         lane 0 I and Q within 32767
+``spare_g16_nor``    NOR2     95.9, 70.2                                         lane 0 I and Q within -32768
+``spare_g16_nand``   NAND2    96.1, 69.7                                         lane 0 saturates
+``spare_g16_flop0``  SDFHx1   95.1, 69.9       lane 0 ``result_clk`` (moved)     lane 0 flag
+``spare_g03_and``    AND2     118.7, 13.5                                        lane 1 I and Q within 32767
+``spare_g03_nor``    NOR2     118.5, 14.3                                        lane 1 I and Q within -32768
+``spare_g03_nand``   NAND2    118.6, 14.0                                        lane 1 saturates
+``spare_g03_flop0``  SDFHx1   115.9, 14.0      lane 1 ``result_clk_leaf_1``      lane 1 flag
+``spare_g16_oai``    OAI22    97.4, 69.9                                         a flag with its ``result_valid``
+``spare_g16_buf``    BUF      97.9, 69.9                                         drives the event 106 um north-west
+``spare_g39_and``    AND2     32.2, 134.7                                        write address bits 4 and 2
+``spare_g39_nor``    NOR2     31.9, 135.3                                        strobe 1 and data bit 10
+``spare_g39_nand``   NAND2    31.9, 135.0                                        clear write, inverted
+``spare_g39_oai``    OAI22    31.2, 135.0                                        STATUS write, inverted
+``spare_g39_aoi``    AOI22    30.4, 135.3                                        clear next state
+``spare_g39_flop0``  SDFHx1   29.6, 134.7      ungated ``ctrl_clk`` leaf 1       ``saturated_clear``
+``spare_g39_inv``    INV      32.3, 135.0                                        ``saturated_clear``, true
+``spare_g36_flop1``  SDFHx1   29.6, 109.9      ungated ``core_clk`` leaf 13      ``saturated_clear_previous``
+``spare_g36_aoi``    AOI22    30.9, 109.9                                        sticky and no clear edge
+``spare_g36_ao``     AO22     31.8, 110.2                                        sticky next state, reset gated
+``spare_g36_flop0``  SDFHx1   29.6, 109.1      ungated ``core_clk`` leaf 13      ``saturated_sticky``
+``spare_g29_nand``   NAND2    31.3, 125.8                                        register read, inverted
+``spare_g29_and``    AND2     31.9, 125.5                                        STATUS address
+``spare_g29_nor``    NOR2     31.8, 126.1                                        sticky bit read
+``spare_g29_ao``     AO22     31.9, 126.4                                        read data bit 10
+``spare_g29_inv``    INV      32.3, 126.1                                        ID address, inverted
+``spare_g29_aoi``    AOI22    31.3, 126.1                                        ID read
+``spare_g29_xor``    XOR2     32.2, 125.5                                        read data bit 8 (version)
+``spare_g39_ao``     AO22     31.4, 135.3                                        read data bit 9 (version)
+===================  =======  ===============  ================================  ======================================
+
+An AOI22 or OAI22 with its inputs paired serves as a two-input NOR or NAND. Bit 8 of a read of
+ID is always 1 in release 1.4's logic, so an XOR with the ID read clears it.
+
+The lanes' result registers have a spare flip-flop on their own leaf only in lane 1. Lane 0's
+flag takes ``spare_g16_flop0``, 11 um from its result register, whose clock pin moves by metal
+from ``g_lane[0].u_lane.g_accumulator[3].accumulator_clk`` to ``g_lane[0].u_lane.result_clk``. It
+is the one clock sink that moves, and the [frozen] table lists it as an exception. The sticky bit,
+its clear edge and the control register are on ungated leaves, so they take every clear and every
+reset. A flip-flop on a gated leaf would miss a clear while its gate is closed, and the
+equivalence check, which proves clock gates as enables, would fail on it.
+
+Scan and routes
+~~~~~~~~~~~~~~~
+
+Each used flip-flop joins a chain of its own clock between two neighbours of that chain, so one
+link is re-made through it, and its scan enable joins the nearest scan enable net.
+
+=================  =====  ============================================  ============================================
+Flip-flop          Chain  After                                         Before
+=================  =====  ============================================  ============================================
+spare_g16_flop0    3      ``g_lane[0].u_lane.result_data[15]``          ``g_lane[0].u_lane.result_data[16]``
+spare_g03_flop0    3      ``u_codebook.matrix[426]``                    ``g_lane[1].u_lane.result_data[1]``
+spare_g36_flop1    0      ``u_frame_control.frame_shift[1]``            ``u_sequence_generator.phase_state[30]``
+spare_g36_flop0    0      ``u_sequence_generator.phase_state[30]``      ``u_frame_control.frame_shift[0]``
+spare_g39_flop0    7      ``u_codebook.done``                           ``u_control.s_axil_rvalid``
+=================  =====  ============================================  ============================================
+
+The tapped nets lie 1 to 25 um from their spares. The longest new nets are the saturation event
+(``eco_saturation``, 106 um from lane 0's group to the sticky bit) and lane 1's flag (75 um to the
+OAI22 in lane 0's group). The routes are made on M2 to M6, so M7, M8 and M9 keep release 1.4's
+metal, and the reserved M7 tracks stay empty.
+
+Only the patch's nets are routed. Every other net is held as a special net in a separate routing
+session, the new wiring is spliced into release 1.4's database, and the stage fails if any other
+net's wiring changed. No cell is added, removed, moved or resized, so a hold miss on a new path is
+mended with a spare buffer or by routing.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The compares end the lanes' most critical paths. On ``route-14`` at SS the tapped compare nets
+arrive 673 to 717 ps after the clock edge, ahead of the buffers that fan them out to the result
+register, and the paths through them have 57 to 112 ps of slack in OpenSTA without the
+sign-off's derate. The flag path adds an AND2 or NOR2 and a NAND2 and 11 to 20 um of wire, so it
+is planned at a few tens of ps of slack, and the extra load costs the existing paths a few ps.
+The flag, clear and sticky bit launch from flip-flops early in the cycle, so every other new path
+has most of a core cycle. The new scan links join neighbours on the same leaf or a leaf of the
+same branch, and are timed for hold at FF in the shift mode.
+
 Timing closure after routing
 ----------------------------
 

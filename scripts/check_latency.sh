@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/check_latency
+out=${CHECK_BUILD:-build}/check_latency
 scripts/icarus_build.sh "$out" latency_tb tests/latency/latency_tb.sv
 
 # Run, and pass only on the pass line

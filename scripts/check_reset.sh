@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/check_reset
+out=${CHECK_BUILD:-build}/check_reset
 scripts/icarus_build.sh "$out" reset_four_state_tb tests/reset/reset_four_state_tb.sv
 
 # Run, and pass only on the pass line

@@ -28,6 +28,23 @@ foreach path [list $list_path $chain_path] {
     }
 }
 
+# Read the spares that a change has put to use. Their inputs and outputs carry logic, and their
+# flip-flops are on the chains.
+set used [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set source [open $::env(USED_SPARES)]
+    while {[gets $source line] >= 0} {
+        if {![string match #* $line] && [string trim $line] ne ""} {
+            dict set used [lindex [split $line \t] 0] 1
+        }
+    }
+    close $source
+    puts "Spares in use: [dict size $used], from [file tail $::env(USED_SPARES)]"
+    if {[dict size $used] == 0} {
+        fail "$::env(USED_SPARES) lists no spare"
+    }
+}
+
 # Read the typical corner, at which the sign-off reports power
 foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
     read_liberty $lib
@@ -105,11 +122,31 @@ dict for {name fields} $listed {
 puts "Spares in the database: [llength $spares] in [dict size $groups] groups"
 puts "By cell: [join [lmap {cell count} [dict get $masters] {string cat "$cell $count"}] {, }]"
 
-# Check the ties, the flip-flops' clocks and the open outputs
+# Check the ties, the flip-flops' clocks and the open outputs. A spare in use must have no
+# input left on a tie net and no open output.
 set tied 0
 set clocked 0
+set in_use 0
 foreach inst $spares {
     set name [$inst getName]
+    if {[dict exists $used $name]} {
+        incr in_use
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                miss "$name/[$mterm getName] is in use but unconnected"
+            } elseif {[$mterm getIoType] eq "INPUT" && [string match spare_*_tie_* [$net getName]]} {
+                miss "$name/[$mterm getName] is in use but still tied"
+            } elseif {[$mterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] < 2} {
+                miss "$name/[$mterm getName] is in use but drives nothing"
+            }
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -150,21 +187,34 @@ foreach inst $spares {
         }
     }
 }
-puts "Spare inputs tied low: $tied, spare flip-flops on a clock net: $clocked"
+puts "Spare inputs tied low: $tied, spare flip-flops on a clock net: $clocked, spares in use: $in_use"
+if {$in_use != [dict size $used]} {
+    miss "[dict size $used] spares are listed in use and $in_use of them are in the database"
+}
 
-# Check that no chain holds a spare
+# Check that no chain holds a spare that is not in use, and that every flip-flop in use is on one
 set source [open $chain_path]
 set chained 0
+set used_chained 0
 while {[gets $source line] >= 0} {
-    if {[regexp {\mspare_} $line]} {
-        miss "the scan chains hold a spare: $line"
+    if {[regexp {\m(spare_\S+)} $line -> spare]} {
+        if {[dict exists $used $spare]} {
+            incr used_chained
+        } else {
+            miss "the scan chains hold a spare: $line"
+        }
     }
     incr chained
 }
 close $source
-puts "Scan chain lines read: $chained, none of them a spare"
+set used_flops [llength [lsearch -all [lmap inst $spares {expr {[dict exists $used [$inst getName]] \
+    && [string match SDFH* [[$inst getMaster] getName]]}}] 1]]
+puts "Scan chain lines read: $chained, spare flip-flops among them: $used_chained of $used_flops in use"
 if {$chained == 0} {
     fail "$chain_path is empty"
+}
+if {$used_chained != $used_flops} {
+    miss "$used_flops spare flip-flops are in use and $used_chained of them are on the chains"
 }
 
 # Measure each standard cell's distance from the nearest group

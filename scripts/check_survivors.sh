@@ -24,13 +24,13 @@ MODEL
 # Take the RTL and bench lists from design.json, reading the RTL from the folder given
 rtl_files=$(python3 -c "
 import json, os, sys
-design = json.load(open('design.json'))
+design = json.load(open('${DESIGN_JSON:-design.json}'))
 print(' '.join(os.path.join(sys.argv[1], os.path.basename(f)) for f in design['files']))
 " "$rtl")
-bench_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+bench_files=$(python3 -c "import json; print(' '.join(json.load(open('${DESIGN_JSON:-design.json}'))['bench']['files']))")
 mapfile -t runs < <(python3 -c "
 import json
-for plusargs in json.load(open('design.json'))['bench']['plusargs']:
+for plusargs in json.load(open('${DESIGN_JSON:-design.json}'))['bench']['plusargs']:
     print(plusargs)
 ")
 [ "${#runs[@]}" -gt 0 ] || { echo "check_survivors: FAIL, design.json lists no bench runs"; exit 1; }

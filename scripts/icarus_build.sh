@@ -20,9 +20,9 @@ module ICGx1_ASAP7_75t_L(input CLK, input ENA, input SE, output GCLK);
 endmodule
 MODEL
 
-# Compile the RTL as design.json lists it
+# Compile the RTL as the design file lists it (design.json unless DESIGN_JSON names another)
 echo "icarus_build: compiling $top"
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files=$(python3 -c "import json; print(' '.join(json.load(open('${DESIGN_JSON:-design.json}'))['files']))")
 if ! iverilog -g2012 -o "$out/$top.vvp" -s "$top" $files "$out/icg.v" \
     "$out/fakeram_256x64.v" model/fakeram7_64x256.sv "$testbench" > "$out/compile.log" 2>&1; then
   cat "$out/compile.log"

@@ -25,6 +25,18 @@ proc draw_picture {} {
         u_frame_control*      6
         spare_*               7
     }
+    # Mark the spares in use and their new nets, with the two corner-turn units sharing a colour
+    if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+        dict set groups u_corner_turn_reader* 3
+        set source [open $::env(USED_SPARES)]
+        while {[gets $source line] >= 0} {
+            if {![string match #* $line] && [string trim $line] ne ""} {
+                lappend groups [lindex [split $line \t] 0] 4
+            }
+        }
+        close $source
+        select -type Net -name eco_* -highlight 4
+    }
     foreach {pattern group} $groups {
         select -type Inst -name $pattern -highlight $group
     }

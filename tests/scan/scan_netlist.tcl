@@ -30,13 +30,26 @@ while {[gets $chain_file line] >= 0} {
 }
 close $chain_file
 
+# Read the spares that a change has put to use, which must be on the chains
+set used [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set used_file [open $::env(USED_SPARES) r]
+    while {[gets $used_file line] >= 0} {
+        if {![string match "#*" $line] && [string trim $line] ne ""} {
+            dict set used [lindex [split $line \t] 0] 1
+        }
+    }
+    close $used_file
+    puts "scan_netlist: [dict size $used] spares in use from $::env(USED_SPARES)"
+}
+
 # Match the list against the storage cells of the database
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {[string match spare_* $name]} {
+    if {[string match spare_* $name] && ![dict exists $used $name]} {
         if {[string match SDFH* $master]} {
             incr spare_flops
         }
