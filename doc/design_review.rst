@@ -89,3 +89,56 @@ DR18   Each enable now reaches every copy of     Minor     None needed: placemen
        setup at SS, and its clock arrives
        about 30 ps before the flops' clock
 =====  ========================================  ========  ========================================  ========================================
+
+The metal-only change of release 1.5 was reviewed twice before its first layout trial: an outline
+of the job, and then the plan in the specification, by a reviewer with no part in it who had the
+requirements, the plan and release 1.4's netlist and timing. DR19 to DR23 are the outline's cases
+and DR24 to DR28 the plan's. Timing figures in the failing cases are the review's estimates.
+
+=====  ========================================  ========  ========================================  ========================================
+Row    Failing case                              Severity  Fix                                       Covered by
+=====  ========================================  ========  ========================================  ========================================
+DR19   The saturation compare ends the lanes'    Serious   Each lane registers a flag beside its     Bench saturated (bounds, exact bounds,
+       most critical path, and the result                  result on the result register's clock,    partial sums), equiv, and setup at SS on
+       register cannot tell a saturated result             and the sticky bit sets from the flags    the patched layout
+       from an exact bound. An OR of the                   and result_valid a cycle later
+       compares through x1 spares into one
+       flip-flop fails setup, and without the
+       result's valid it sets on partial sums
+DR20   The STATUS write lasts one ctrl_clk       Serious   The clear of bits 8 and 9: a register in  Bench saturated: events at offsets -4 to
+       cycle, two core cycles. A clear taken               the control domain and an edge detect in  +4 around the core cycle in which the
+       straight from the write acts twice, so              the core domain, on two spare flip-flops  clear acts
+       an event in the first cycle is lost
+DR21   A spare flip-flop sits behind its         Serious   The sticky bit, its clear edge and the    equiv (clock gates proved as enables),
+       nearest flip-flop's clock gate, while a             control register use spares on ungated    clock tree report at SS and FF, and the
+       clear or a core reset can come in any               leaves. Lane 0's flag moves one clock     frozen check
+       cycle                                               pin by metal to its result leaf, listed
+                                                           under [frozen] except
+DR22   The spare and scan checks fail a used     Serious   The patch writes the used spares and the  Spare check and scan shift simulation on
+       spare, and a used flip-flop off the                 new chain order. Each used flip-flop      the patched layout, hold at FF in shift
+       chains leaves the block less than fully             joins a chain of its own clock through
+       scanned                                             one re-made link
+DR23   The router moves neighbours and clock     Serious   Only the patch's nets are routed, every   The routing stage's own comparison, the
+       trunks whatever FIXED or dont_touch say,            other net held as a special net, and the  frozen check, and hold at FF in both
+       which would defeat [frozen] and shift               stage fails on any other changed wire     modes
+       hold on old paths
+DR24   The clear reaches the previous-clear      Serious   A BUF, an AND2 and a BUF of two spare     Hold at FF in both modes on the patched
+       flip-flop in the core domain through one            groups delay the clear after its          layout
+       inverter, at -11.1 ps of hold at FF in              inverter
+       both modes
+DR25   Lane 0's flag path through a NOR2 and a   Serious   That compare enters an AO22 just ahead    Setup at SS on the patched, extracted
+       NAND2 from the I-below-minimum compare,             of the flip-flop, and the three others    layout
+       which drives 15 loads at 191 ps of slew,            go through the AND2, INV and NAND2 ahead
+       has about 1 ps of setup at SS, and the              of it
+       new loads take 18 ps from the lane 0
+       result path
+DR26   The bit is set a cycle later for each     Minor     The specification gives 11 + t core       Bench saturated, every STATUS read
+       transmitter, which a single figure hides            cycles from the accepting edge            checked against the model
+DR27   The reused pins have stubs of the tie     Minor     Those six nets are rerouted with the      The routing stage's net list and the
+       nets and of lane 0's accumulator 3 clock            patch's own nets                          routing and LVS checks
+       leaf, which would short to the new
+       signals
+DR28   Chains 0, 3 and 7 grow, and chain 7's     Minor     The integration notes give release 1.5's  Scan shift simulation on the patched
+       scan_out inverts against release 1.4                chain lengths, and its chain list is      layout
+                                                           written beside the database
+=====  ========================================  ========  ========================================  ========================================

@@ -736,7 +736,7 @@ Release 1.5
 -----------
 
 Release 1.5 adds the SATURATED status bit (STATUS bit 10) and reads version 2 in ID. It is made
-on release 1.4's routed layout as a change of the metal and via layers alone, with 29 of the
+on release 1.4's routed layout as a change of the metal and via layers alone, with 33 of the
 spare cells. Release 1.4's RTL, scripts and layout stay as they are. The RTL change is
 ``eco/rtl.patch``, the model and testbench changes are ``eco/model.patch`` and ``eco/tb.patch``,
 and ``make eco-sources`` applies them to copies in ``build/eco/src``. ``eco/patch.tsv`` gives
@@ -798,15 +798,16 @@ Net                     Function                                            Driv
 ``_16849_``             read data bit 9 of release 1.4                       ``_55852_`` AO32
 ======================  ==================================================  ====================
 
-Five spare flip-flops and 24 spare gates take the new logic. The flip-flops' inputs have no
+Five spare flip-flops and 28 spare gates take the new logic. The flip-flops' inputs have no
 reset, so the sticky bit's next state is gated with the inverted core reset.
 
 ===================  =======  ===============  ================================  ======================================
 Spare                Cell     Place (um)       Clock leaf                        Function
 ===================  =======  ===============  ================================  ======================================
 ``spare_g16_and``    AND2     97.7, 69.7                                         lane 0 I and Q within 32767
-``spare_g16_nor``    NOR2     95.9, 70.2                                         lane 0 I and Q within -32768
-``spare_g16_nand``   NAND2    96.1, 69.7                                         lane 0 saturates
+``spare_g16_inv``    INV      97.9, 70.2                                         lane 0 Q within -32768
+``spare_g16_nand``   NAND2    96.1, 69.7                                         lane 0 saturates, but for I low
+``spare_g16_ao``     AO22     97.4, 70.5                                         lane 0 saturates
 ``spare_g16_flop0``  SDFHx1   95.1, 69.9       lane 0 ``result_clk`` (moved)     lane 0 flag
 ``spare_g03_and``    AND2     118.7, 13.5                                        lane 1 I and Q within 32767
 ``spare_g03_nor``    NOR2     118.5, 14.3                                        lane 1 I and Q within -32768
@@ -821,6 +822,9 @@ Spare                Cell     Place (um)       Clock leaf                       
 ``spare_g39_aoi``    AOI22    30.4, 135.3                                        clear next state
 ``spare_g39_flop0``  SDFHx1   29.6, 134.7      ungated ``ctrl_clk`` leaf 1       ``saturated_clear``
 ``spare_g39_inv``    INV      32.3, 135.0                                        ``saturated_clear``, true
+``spare_g39_buf``    BUF      32.0, 134.7                                        clear delay for hold
+``spare_g36_and``    AND2     31.1, 109.6                                        clear delay for hold
+``spare_g36_buf``    BUF      31.9, 109.1                                        clear delay for hold
 ``spare_g36_flop1``  SDFHx1   29.6, 109.9      ungated ``core_clk`` leaf 13      ``saturated_clear_previous``
 ``spare_g36_aoi``    AOI22    30.9, 109.9                                        sticky and no clear edge
 ``spare_g36_ao``     AO22     31.8, 110.2                                        sticky next state, reset gated
@@ -835,8 +839,14 @@ Spare                Cell     Place (um)       Clock leaf                       
 ``spare_g39_ao``     AO22     31.4, 135.3                                        read data bit 9 (version)
 ===================  =======  ===============  ================================  ======================================
 
-An AOI22 or OAI22 with its inputs paired serves as a two-input NOR or NAND. Bit 8 of a read of
-ID is always 1 in release 1.4's logic, so an XOR with the ID read clears it.
+An AOI22, OAI22 or AO22 with its inputs paired serves as a two-input NOR, NAND or OR, and an
+AND2 with its inputs paired as a buffer. Bit 8 of a read of ID is always 1 in release 1.4's
+logic, so an XOR with the ID read clears it. In lane 0 the compare for I below -32768 arrives
+last and drives 15 loads with a slow edge, so it enters the flag's logic at the last gate.
+
+The clear crosses from ``ctrl_clk`` to ``core_clk`` between flip-flops about 25 um apart. Release
+1.4's clears of bits 8 and 9 needed one and two hold buffers on that crossing, so the new clear
+passes a BUF, an AND2 and a BUF after its inverter before it reaches the core domain.
 
 The lanes' result registers have a spare flip-flop on their own leaf only in lane 1. Lane 0's
 flag takes ``spare_g16_flop0``, 11 um from its result register, whose clock pin moves by metal
@@ -867,22 +877,30 @@ The tapped nets lie 1 to 25 um from their spares. The longest new nets are the s
 OAI22 in lane 0's group). The routes are made on M2 to M6, so M7, M8 and M9 keep release 1.4's
 metal, and the reserved M7 tracks stay empty.
 
-Only the patch's nets are routed. Every other net is held as a special net in a separate routing
-session, the new wiring is spliced into release 1.4's database, and the stage fails if any other
-net's wiring changed. No cell is added, removed, moved or resized, so a hold miss on a new path is
-mended with a spare buffer or by routing.
+Chains 0 and 3 grow to 975 and 976 flip-flops and chain 7 to 453. Chain 7 now has an odd length,
+so its ``scan_out`` is inverted against release 1.4's, and test patterns for release 1.5 must be
+made from its own ``scan_chains.txt``, which ``eco/patch.tcl`` writes beside the database.
+
+Only the patch's nets are routed. They are the new nets, the existing nets that gain or lose a
+pin, the five tie nets of the groups in use, whose stubs to the reused pins must go, and lane 0's
+accumulator 3 clock leaf, which loses ``spare_g16_flop0``. Every other net is held as a special net
+in a separate routing session, the new wiring is spliced into release 1.4's database, and the
+stage fails if any other net's wiring changed. No cell is added, removed, moved or resized, so a
+hold miss on a new path is mended with a spare buffer or by routing.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The compares end the lanes' most critical paths. On ``route-14`` at SS the tapped compare nets
-arrive 673 to 717 ps after the clock edge, ahead of the buffers that fan them out to the result
-register, and the paths through them have 57 to 112 ps of slack in OpenSTA without the
-sign-off's derate. The flag path adds an AND2 or NOR2 and a NAND2 and 11 to 20 um of wire, so it
-is planned at a few tens of ps of slack, and the extra load costs the existing paths a few ps.
-The flag, clear and sticky bit launch from flip-flops early in the cycle, so every other new path
-has most of a core cycle. The new scan links join neighbours on the same leaf or a leaf of the
-same branch, and are timed for hold at FF in the shift mode.
+arrive 673 to 757 ps after the clock edge. Lane 0's I-below-minimum compare (``_45032_``) is the
+latest and drives 15 loads, so it enters the flag's last gate, and the other three compares are
+tapped ahead of the buffers that fan them out. With the sign-off's derate and an estimate of the
+new wire, the flag path of lane 0 has only a few ps of setup slack, lane 1's about 25 ps, and the
+extra load takes up to 18 ps from the worst path into lane 0's result register (42 ps before).
+These margins are estimates, and the routed, extracted layout is timed before sign-off. The flag,
+clear and sticky bit launch from flip-flops early in the cycle, so every other new path has most
+of a core cycle. The new scan links join neighbours on the same leaf or a leaf of the same
+branch, and are timed for hold at FF in the shift mode.
 
 Timing closure after routing
 ----------------------------

@@ -2,16 +2,20 @@
 # instance	pin	net
 # A net named eco_* is created. Every pin not listed keeps its release 1.4 net.
 
-# lane 0 saturation flag
+# lane 0 saturation flag, with I below the minimum one gate from the flip-flop
 spare_g16_and	A	_45045_
 spare_g16_and	B	_44541_
 spare_g16_and	Y	eco_lane0_within_max
-spare_g16_nor	A	_45032_
-spare_g16_nor	B	_44550_
-spare_g16_nor	Y	eco_lane0_within_min
+spare_g16_inv	A	_44550_
+spare_g16_inv	Y	eco_lane0_q_within_min
 spare_g16_nand	A	eco_lane0_within_max
-spare_g16_nand	B	eco_lane0_within_min
-spare_g16_nand	Y	eco_lane0_saturated
+spare_g16_nand	B	eco_lane0_q_within_min
+spare_g16_nand	Y	eco_lane0_saturated_but_i_low
+spare_g16_ao	A1	_45032_
+spare_g16_ao	A2	_45032_
+spare_g16_ao	B1	eco_lane0_saturated_but_i_low
+spare_g16_ao	B2	eco_lane0_saturated_but_i_low
+spare_g16_ao	Y	eco_lane0_saturated
 spare_g16_flop0	D	eco_lane0_saturated
 spare_g16_flop0	CLK	g_lane\[0\].u_lane.result_clk
 spare_g16_flop0	SE	net4666
@@ -70,7 +74,16 @@ spare_g39_flop0	SI	_07441_
 spare_g39_flop0	QN	eco_saturated_clear_n
 u_control.s_axil_rvalid$_DFF_P_	SI	eco_saturated_clear_n
 spare_g39_inv	A	eco_saturated_clear_n
-spare_g39_inv	Y	eco_saturated_clear
+spare_g39_inv	Y	eco_saturated_clear_1
+
+# clear delayed for hold into the core domain
+spare_g39_buf	A	eco_saturated_clear_1
+spare_g39_buf	Y	eco_saturated_clear_2
+spare_g36_and	A	eco_saturated_clear_2
+spare_g36_and	B	eco_saturated_clear_2
+spare_g36_and	Y	eco_saturated_clear_3
+spare_g36_buf	A	eco_saturated_clear_3
+spare_g36_buf	Y	eco_saturated_clear
 
 # SATURATED sticky bit and clear edge, core domain
 spare_g36_flop1	D	eco_saturated_clear
