@@ -126,16 +126,16 @@ views-update:
 # KLayout's Python module reads the GDS
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Full sign-off from a clean build: release 1.4's layout, then release 1.5's patch on it. Every
-# check of both releases runs, and the target fails if any failed.
+# Full sign-off from a clean build: release 1.4's layout, then release 1.5's patch on it. Release
+# 1.4's checks run beside the patch, which reads release 1.4's results alone. Every check of both
+# releases runs, and the target fails if any failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_eco.odb
 SIGNOFF_LOGS = $(CURDIR)/build/signoff/logs
 signoff:
 	rm -rf $(FLOW_WORK) $(VIEWS) $(SIGNOFF_LOGS) $(ECO_WORK) $(ECO_SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory final views
-	$(MAKE) --no-print-directory eco
 	status=0; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-checks eco || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-checks || status=1; \
 	exit $$status
 
@@ -225,15 +225,23 @@ eco-synth: eco-sources
 	$(ECO_ORFS) clean_synth
 	$(ECO_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
-# The patch reads release 1.4's final database, which the base stages leave in FLOW_RESULTS
+# The patch reads release 1.4's final database, which the base stages leave in FLOW_RESULTS.
+# The routing step streams the GDS with release 1.4's layer map, whose LEF paths count from
+# release 1.4's results folder. It runs on eight threads whatever FLOW_THREADS says, so that it
+# repeats exactly, and releases the held nets of eco/released_nets.txt from its first round.
 eco-layout:
 	test -f $(FINAL_ODB)
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_eco*
+	rm -rf $(ECO_RESULTS)/6_eco*
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl RUN_LOG_NAME_STEM=eco_patch \
 	    BASE_RESULTS=$(FLOW_RESULTS) PATCH_FILE=$(CURDIR)/eco/patch.tsv
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_route \
-	    BASE_RESULTS=$(FLOW_RESULTS)
+	gds_files=$$($(ORFS) print-GDS_FILES | sed -n 's/^GDS_FILES: //p'); \
+	gds_empty=$$($(ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p'); \
+	RESULTS_DIR=$(FLOW_RESULTS) OBJECTS_DIR=$(FLOW_WORK)/objects/asap7/mimo_decoder/base \
+	    GDS_FILES="$$gds_files" GDS_ALLOW_EMPTY="$$gds_empty" ORIGINAL_ODB=$(FINAL_ODB) \
+	    NUM_CORES=8 FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON) RELEASED_NETS=$(CURDIR)/eco/released_nets.txt \
+	    eco/route.sh $(ECO_RESULTS)/6_eco_connected.odb $(ECO_RESULTS)/eco_nets.txt $(ECO_RESULTS)/6_eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/finish.tcl RUN_LOG_NAME_STEM=eco_finish
 	cp $(FLOW_RESULTS)/spares.tsv $(FLOW_RESULTS)/bit_slices.tsv $(ECO_RESULTS)
 
 eco-views:
@@ -257,7 +265,10 @@ eco-views-update:
 	cp $(addprefix $(ECO_VIEWS)/,$(filter %.lib,$(COMMITTED_VIEWS))) eco/views/
 	ls -l eco/views
 
-eco: eco-synth eco-layout eco-views
+eco:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-views
 
 # Synthesis through global placement, the flow's own checks in both modes, the early
 # sign-off and the floorplan check, all on the globally placed database. The stage reports

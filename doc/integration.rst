@@ -209,13 +209,18 @@ Full scan uses eight chains. Chains 0 to 6 hold the ``core_clk`` flip-flops, spl
 strips of equal count, and chain 7 holds every ``ctrl_clk`` flip-flop, so no chain mixes clocks.
 In ``route-2-eco`` the chains hold these flip-flops, reordered by clock leaf after the tree:
 
-=======  ========  ===========
-Chain    Clock     Flip-flops
-=======  ========  ===========
-0        core_clk  973
-1 to 6   core_clk  974 each
-7        ctrl_clk  452
-=======  ========  ===========
+=======  ========  =============  =============
+Chain    Clock     Release 1.4    Release 1.5
+=======  ========  =============  =============
+0        core_clk  973            975
+1 and 2  core_clk  974 each       974 each
+3        core_clk  974            976
+4 to 6   core_clk  974 each       974 each
+7        ctrl_clk  452            453
+=======  ========  =============  =============
+
+Release 1.5 puts five spare flip-flops on chains 0, 3 and 7. Chain 7 then has an odd length, so
+its ``scan_out`` is inverted against release 1.4's for the same pattern.
 
 Shift runs both clocks at 250 MHz with ``scan_en`` high. ``scan_en`` has 1,000 ps of input delay
 against both clocks in shift and is held at 0 by case analysis in the functional mode. Each chain
@@ -271,6 +276,20 @@ of their nearest working flip-flop, are on no scan chain, and have their data, s
 scan input tied low. The flow writes ``spares.tsv`` beside the database with each spare's cell,
 place and orientation. To use a spare, disconnect the inputs that the change needs from the tie
 net and route the new nets. The spares are FIRM and keep their places.
+
+Release 1.5 uses 33 of them (the specification gives each one's function). ``eco/patch.tcl``
+writes ``eco_spares.tsv`` beside release 1.5's database with their places and clock leaves, and
+the spare and scan checks take that list as the spares in use.
+
+Release 1.5
+-----------
+
+Release 1.5 is built from release 1.4's database by ``make eco``, which writes its database,
+GDS, netlist and SPEF in ``build/eco/flow/results/asap7/mimo_decoder/base`` and its views in
+``build/eco/views``. Every pin, the outline, the placement and the layers below M2 are those of
+release 1.4, so its LEF is release 1.4's ``views/mimo_decoder.lef``, which the sign-off checks.
+Its four Liberty views are in ``eco/views``. The netlist, SPEF and GDS differ from release 1.4's.
+Firmware can tell the releases apart by ID bits 15 to 8 (1 or 2).
 
 Hand-off views
 --------------

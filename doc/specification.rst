@@ -883,10 +883,18 @@ made from its own ``scan_chains.txt``, which ``eco/patch.tcl`` writes beside the
 
 Only the patch's nets are routed. They are the new nets, the existing nets that gain or lose a
 pin, the five tie nets of the groups in use, whose stubs to the reused pins must go, and lane 0's
-accumulator 3 clock leaf, which loses ``spare_g16_flop0``. Every other net is held as a special net
-in a separate routing session, the new wiring is spliced into release 1.4's database, and the
-stage fails if any other net's wiring changed. No cell is added, removed, moved or resized, so a
-hold miss on a new path is mended with a spare buffer or by routing.
+accumulator 3 clock leaf, which loses ``spare_g16_flop0``. ``eco/route.sh`` holds every other net
+as a special net in a routing session of its own, routes the patch's nets on M2 to M6, splices
+their wiring into the connected database, checks the rules around the new wires with every net
+regular, and fails if any other net's wiring changed. No cell is added, removed, moved or
+resized, so a hold miss on a new path is mended with a spare buffer or by routing.
+
+The router checks the corner spacing rule of M2 and M3 (20 nm) between regular wires only, so in
+its session a spacing table asks 20 nm where two shapes do not run in parallel. Where a held
+net's wire still blocks a patch net, or ends within the corner spacing of a new wire, that net is
+released and routed with the patch in the next round. ``eco/released_nets.txt`` lists the nine
+nets that the layout trials released, with the reason for each, and the routing releases them
+from its first round.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -894,10 +902,9 @@ Timing of the new paths
 The compares end the lanes' most critical paths. On ``route-14`` at SS the tapped compare nets
 arrive 673 to 757 ps after the clock edge. Lane 0's I-below-minimum compare (``_45032_``) is the
 latest and drives 15 loads, so it enters the flag's last gate, and the other three compares are
-tapped ahead of the buffers that fan them out. With the sign-off's derate and an estimate of the
-new wire, the flag path of lane 0 has only a few ps of setup slack, lane 1's about 25 ps, and the
-extra load takes up to 18 ps from the worst path into lane 0's result register (42 ps before).
-These margins are estimates, and the routed, extracted layout is timed before sign-off. The flag,
+tapped ahead of the buffers that fan them out. On the routed and extracted patch (trial
+``eco-5``, ``runs/release_15.rst``) lane 0's flag has +1.0 ps of setup at SS, lane 1's +14.2 ps,
+and the worst path into a result register +24.1 ps, where ``route-14`` had +35.8 ps. The flag,
 clear and sticky bit launch from flip-flops early in the cycle, so every other new path has most
 of a core cycle. The new scan links join neighbours on the same leaf or a leaf of the same
 branch, and are timed for hold at FF in the shift mode.

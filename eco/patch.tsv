@@ -34,7 +34,7 @@ spare_g03_nand	A	eco_lane1_within_max
 spare_g03_nand	B	eco_lane1_within_min
 spare_g03_nand	Y	eco_lane1_saturated
 spare_g03_flop0	D	eco_lane1_saturated
-spare_g03_flop0	SE	net4596
+spare_g03_flop0	SE	net4825
 spare_g03_flop0	SI	_04608_
 spare_g03_flop0	QN	eco_lane1_saturated_n
 g_lane\[1\].u_lane.result_data\[1\]$_SDFF_PN1_	SI	eco_lane1_saturated_n
@@ -69,7 +69,7 @@ spare_g39_aoi	B1	eco_status_write_n
 spare_g39_aoi	B2	eco_status_write_n
 spare_g39_aoi	Y	eco_saturated_clear_next
 spare_g39_flop0	D	eco_saturated_clear_next
-spare_g39_flop0	SE	net4630
+spare_g39_flop0	SE	net4632
 spare_g39_flop0	SI	_07441_
 spare_g39_flop0	QN	eco_saturated_clear_n
 u_control.s_axil_rvalid$_DFF_P_	SI	eco_saturated_clear_n
@@ -96,9 +96,9 @@ spare_g36_aoi	A2	eco_saturated_sticky_n
 spare_g36_aoi	B1	eco_saturated_clear
 spare_g36_aoi	B2	eco_saturated_clear_previous_n
 spare_g36_aoi	Y	eco_saturated_kept
-spare_g36_ao	A1	net4560
+spare_g36_ao	A1	_07366_
 spare_g36_ao	A2	eco_saturation
-spare_g36_ao	B1	net4560
+spare_g36_ao	B1	_07366_
 spare_g36_ao	B2	eco_saturated_kept
 spare_g36_ao	Y	eco_saturated_next
 spare_g36_flop0	D	eco_saturated_next
@@ -108,10 +108,10 @@ spare_g36_flop0	QN	eco_saturated_sticky_n
 u_frame_control.frame_shift\[0\]$_DFFE_PP_	SI	eco_saturated_sticky_n
 
 # STATUS bit 10 read
-spare_g29_nand	A	net4557
-spare_g29_nand	B	net3329
+spare_g29_nand	A	_00233_
+spare_g29_nand	B	_16690_
 spare_g29_nand	Y	eco_register_read_n
-spare_g29_and	A	net3650
+spare_g29_and	A	_16683_
 spare_g29_and	B	_16826_
 spare_g29_and	Y	eco_status_read
 spare_g29_nor	A	eco_register_read_n
