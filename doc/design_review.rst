@@ -100,8 +100,8 @@ Row    Failing case                              Severity  Fix                  
 =====  ========================================  ========  ========================================  ========================================
 DR19   The saturation compare ends the lanes'    Serious   Each lane registers a flag beside its     Bench saturated (bounds, exact bounds,
        most critical path, and the result                  result on the result register's clock,    partial sums), equiv, and setup at SS on
-       register cannot tell a saturated result             and the sticky bit sets from the flags    the patched layout
-       from an exact bound. An OR of the                   and result_valid a cycle later
+       register cannot tell a saturated result             and the sticky bit sets from the flags    route-15: +1.0 ps on lane 0's flag,
+       from an exact bound. An OR of the                   and result_valid a cycle later            +14.2 ps on lane 1's
        compares through x1 spares into one
        flip-flop fails setup, and without the
        result's valid it sets on partial sums
@@ -110,35 +110,35 @@ DR20   The STATUS write lasts one ctrl_clk       Serious   The clear of bits 8 a
        straight from the write acts twice, so              the core domain, on two spare flip-flops  clear acts
        an event in the first cycle is lost
 DR21   A spare flip-flop sits behind its         Serious   The sticky bit, its clear edge and the    equiv (clock gates proved as enables),
-       nearest flip-flop's clock gate, while a             control register use spares on ungated    clock tree report at SS and FF, and the
-       clear or a core reset can come in any               leaves. Lane 0's flag moves one clock     frozen check
-       cycle                                               pin by metal to its result leaf, listed
+       nearest flip-flop's clock gate, while a             control register use spares on ungated    both leaves timed at SS and FF
+       clear or a core reset can come in any               leaves. Lane 0's flag moves one clock     (runs/release_15.rst), and frozen on
+       cycle                                               pin by metal to its result leaf, listed   route-15
                                                            under [frozen] except
 DR22   The spare and scan checks fail a used     Serious   The patch writes the used spares and the  Spare check and scan shift simulation on
-       spare, and a used flip-flop off the                 new chain order. Each used flip-flop      the patched layout, hold at FF in shift
-       chains leaves the block less than fully             joins a chain of its own clock through
+       spare, and a used flip-flop off the                 new chain order. Each used flip-flop      route-15, hold at FF in shift of +16.2
+       chains leaves the block less than fully             joins a chain of its own clock through    ps or more on the new links
        scanned                                             one re-made link
-DR23   The router moves neighbours and clock     Serious   Only the patch's nets are routed, every   The routing stage's own comparison, the
-       trunks whatever FIXED or dont_touch say,            other net held as a special net, and the  frozen check, and hold at FF in both
-       which would defeat [frozen] and shift               stage fails on any other changed wire     modes
-       hold on old paths
-DR24   The clear reaches the previous-clear      Serious   A BUF, an AND2 and a BUF of two spare     Hold at FF in both modes on the patched
-       flip-flop in the core domain through one            groups delay the clear after its          layout
-       inverter, at -11.1 ps of hold at FF in              inverter
+DR23   The router moves neighbours and clock     Serious   Only the patch's nets are routed, every   The routing step's comparison (51,041
+       trunks whatever FIXED or dont_touch say,            other net held as a special net, and the  held nets unchanged), frozen on route-15
+       which would defeat [frozen] and shift               stage fails on any other changed wire     (83 nets rerouted), hold at FF +11.0 ps
+       hold on old paths                                                                             in both modes
+DR24   The clear reaches the previous-clear      Serious   A BUF, an AND2 and a BUF of two spare     Hold at FF on the patched layout: +20.5
+       flip-flop in the core domain through one            groups delay the clear after its          ps into the previous-clear flip-flop in
+       inverter, at -11.1 ps of hold at FF in              inverter                                  both modes
        both modes
-DR25   Lane 0's flag path through a NOR2 and a   Serious   That compare enters an AO22 just ahead    Setup at SS on the patched, extracted
-       NAND2 from the I-below-minimum compare,             of the flip-flop, and the three others    layout
-       which drives 15 loads at 191 ps of slew,            go through the AND2, INV and NAND2 ahead
-       has about 1 ps of setup at SS, and the              of it
+DR25   Lane 0's flag path through a NOR2 and a   Serious   That compare enters an AO22 just ahead    Setup at SS on route-15: +1.0 ps on lane
+       NAND2 from the I-below-minimum compare,             of the flip-flop, and the three others    0's flag, the block's worst path. Open:
+       which drives 15 loads at 191 ps of slew,            go through the AND2, INV and NAND2 ahead  a patch off the compare's slow net was
+       has about 1 ps of setup at SS, and the              of it                                     not tried
        new loads take 18 ps from the lane 0
        result path
 DR26   The bit is set a cycle later for each     Minor     The specification gives 11 + t core       Bench saturated, every STATUS read
        transmitter, which a single figure hides            cycles from the accepting edge            checked against the model
-DR27   The reused pins have stubs of the tie     Minor     Those six nets are rerouted with the      The routing stage's net list and the
-       nets and of lane 0's accumulator 3 clock            patch's own nets                          routing and LVS checks
+DR27   The reused pins have stubs of the tie     Minor     Those six nets are rerouted with the      The routing step's net list, and routing
+       nets and of lane 0's accumulator 3 clock            patch's own nets                          and LVS on route-15
        leaf, which would short to the new
        signals
-DR28   Chains 0, 3 and 7 grow, and chain 7's     Minor     The integration notes give release 1.5's  Scan shift simulation on the patched
-       scan_out inverts against release 1.4                chain lengths, and its chain list is      layout
+DR28   Chains 0, 3 and 7 grow, and chain 7's     Minor     The integration notes give release 1.5's  Scan shift simulation on route-15 (chain
+       scan_out inverts against release 1.4                chain lengths, and its chain list is      7 of 453)
                                                            written beside the database
 =====  ========================================  ========  ========================================  ========================================

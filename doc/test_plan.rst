@@ -52,7 +52,18 @@ Run                                 Stimulus                                    
 ``test=min_reset +seed=8``          Resets at their minimum length, alone and   Block decodes correctly after each
                                     together, from a random start, in each of
                                     20 cycles of a codebook transfer
+``test=saturated +seed=10``         Release 1.5 only: results one count inside  ``SATURATED`` set for each lane, I and
+                                    and outside each bound at SHIFT 0 to 4,     Q, both bounds; clear on exact bounds
+                                    partial sums past a bound, writes of 0 and  and partial sums; clear against event
+                                    1, events around a clear, a core reset      at offsets -4 to +4; ID version 2
 ==================================  ==========================================  ==========================================
+
+Release 1.5's testbench is release 1.4's with ``eco/tb.patch`` and ``eco/model.patch`` applied
+(``make eco-sources``), and ``eco/design.json`` adds the run ``test=saturated``. In every run the
+model follows SATURATED cycle by cycle, and each STATUS read is checked in bit 10 too. The bit is
+not saturated at SHIFT 5 to 7: at 6 and 7 no accumulator can reach a bound, and at 5 only
+full-scale inputs can, which the stimulus does not make. Saturation under stalls is covered only
+by the random runs' STATUS reads.
 
 The row commits of ``test=meet`` hold the last sample of a one-tile frame, leave a restart
 pending, clear ``ENABLE``, and then place the commit's handshake from 3 cycles before to 6

@@ -141,6 +141,108 @@ paths are lane 1's flag at +14.2 ps and lane 1's result register at +24.1 ps, wh
 on ``route-14``. A patch that takes the AOI21's three inputs into an AO22 and ends in a NAND of
 the other compares would move that gate off the slow net. It was not tried.
 
+The new paths, timed by OpenSTA with the project's SDC and the flow's SPEF on the same layout
+(the SS setup of lane 0's flag agrees with sign-off's +0.975 ps), in ps:
+
+============================================  ============  ============  ===========  ============
+Endpoint                                      Hold FF       Hold FF       Setup SS     Setup SS
+                                              func          shift         func         shift
+============================================  ============  ============  ===========  ============
+spare_g16_flop0/D (lane 0 flag)               85.1          85.1          1.0          3,091.9
+spare_g03_flop0/D (lane 1 flag)               86.5          86.5          14.2         3,105.1
+spare_g36_flop0/D (sticky bit)                35.8          35.8          518.8        3,609.7
+spare_g36_flop1/D (clear, previous)           20.5          20.5          617.6        3,708.5
+spare_g39_flop0/D (clear)                     45.3          45.3          1,458.9      3,640.7
+u_control.s_axil_rdata[8]/D                   33.7          33.7          514.9        3,432.6
+u_control.s_axil_rdata[9]/D                   41.6          41.6          509.5        3,433.1
+u_control.s_axil_rdata[10]/D                  17.5          17.5          529.4        3,480.4
+Scan inputs of the five spares                16.2 to 41.8  16.2 to 41.8
+Scan inputs after the five spares             18.0 to 44.0  18.0 to 44.0
+============================================  ============  ============  ===========  ============
+
+The moved clock pin changes two leaves of lane 0. ``scripts/report_clock_tree.tcl`` with
+``CLOCK_GATE_TABLE=1`` on ``route-14`` and on the same layout gave, in ps (the review had
+checked the result leaf's extent, 19.8 um half-perimeter, before the trials, and these figures
+were taken after routing):
+
+=====================================  =====  ==================  ==================
+Leaf                                   Sinks  Mean arrival SS     Mean arrival FF
+=====================================  =====  ==================  ==================
+``g_lane[0].u_lane.result_clk``        18/19  280.6 / 282.5       169.5 / 170.2
+accumulator 3 leaf of lane 0           19/18  287.6 / 287.2       177.3 / 177.1
+=====================================  =====  ==================  ==================
+
+Skew among all flip-flops is 31.9 / 32.0 ps at SS and 23.5 / 23.5 ps at FF.
+
+Clean run
+---------
+
+``route-15`` is one uninterrupted ``make signoff`` of commit 96edc48 from a clean clone, at 8
+threads: 2 h 22 min, 23.6 GB peak, exit status 0. Release 1.4 was rebuilt with the stage
+checksums of ``route-14``, and its final database has the same checksum. Release 1.4's checks ran
+beside the patch, and release 1.5's after it.
+
+.. code-block:: text
+
+   eco_route: 83 nets routed, 9 of them released held nets
+   Compare: 51041 held nets, 0 of them changed
+   SIGNOFF PASS mimo_decoder: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS mimo_decoder_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+   signoff: 18 passed, 0 failed
+
+``signoff run signoff/mimo_decoder_eco.toml --release`` on the same build read SIGNOFF PASS (30
+passed). The routing gave the same wiring as in the trial ``eco-5`` and in a ``make eco`` on
+``route-14``'s database (the DEF's nets and components are byte for byte the same), in one round.
+
+The frozen check passed 14 of 14 items: base layers, placement, ports, pins, pin order, outline
+and the clock tree (``spare_g16_flop0`` excepted), and M7, M8, M9, V6, V7 and V8 unchanged. Its
+figures are 0 cells added, 0 removed, 0 resized, 0 moved and 83 nets rerouted: the patch's 74
+(33 new nets, the 25 tapped nets of the specification's table, 3 of them read data nets that now
+feed a gate in place of their flip-flop, the 5 scan links that now end at a spare, 4 scan enable
+nets, the 5 tie nets and lane 0's two clock leaves) and the 9 released nets. The routing step's comparison lists the shapes that changed, which
+are on ten masks:
+
+=====  =======  =====
+Layer  Removed  Added
+=====  =======  =====
+V1     207      232
+M2     566      747
+V2     651      1,042
+M3     547      847
+V3     152      369
+M4     92       246
+V4     2        50
+M5     1        59
+V5     0        40
+M6     0        21
+=====  =======  =====
+
+=============================================  ======================  ======================
+Figure                                         ``route-14``            ``route-15``, 1.5
+=============================================  ======================  ======================
+Setup at SS, func                              +35.8 ps                +1.0 ps
+Setup at SS, shift                             +2.20 ns                +2.20 ns
+Hold at SS, func and shift                     +26.9, +26.9 ps         +26.4, +26.4 ps
+Hold at FF, func and shift                     +11.0, +11.0 ps         +11.0, +11.0 ps
+Worst clock-path pin, SS, TT, FF               55.5, 48.8, 47.3 ps     55.5, 48.8, 47.3 ps
+Skew among flip-flops at SS (sign-off)         31.9 (25.1) ps          32.0 (25.1) ps
+Port skew                                      14.6 ps                 14.6 ps
+Placed cells                                   50,421                  50,421
+Power, clock network                           75.04, 4.03 mW          75.04, 4.04 mW
+Static IR drop                                 1.51%                   1.51%
+Signal wire                                    296,052 um              296,805 um
+Bit slices, worst distance                     0.000 um                0.000 um
+Synthesis to views of release 1.4              1 h 35 min              1 h 34 min
+Release 1.4's checks                           15 min                  24 min, beside the patch
+Patch: synthesis, routing step, views                                  1, 11, 5 min
+Release 1.5's checks                                                   24 min
+``make signoff``, memory peak                  1 h 51 min, 22.9 GB     2 h 22 min, 23.6 GB
+=============================================  ======================  ======================
+
+Both check sets took longer than ``route-14``'s because they shared the machine with the patch or
+with each other's tools. Hold at FF stays at 11.0 ps in both modes, so no path is under the flow's
+10 ps. The power aim of under 75.0 mW, which release 1.4 missed by 0.04 mW, is missed by the same.
+
 Checks seen to fail
 -------------------
 

@@ -69,6 +69,12 @@ spares-tied          global route      2       50,471                           
 spares-clocked       global route      2       50,400  +10.6      0                0              54.8%, 903 hold buffers
 route-13             GDS, sign-off     2       50,421  +35.8      0         +11.0  0         0    7,070 (cells), 54.8%, PASS
 route-14             GDS, sign-off     2       50,421  +35.8      0         +11.0  0         0    7,070 (cells), 54.8%, PASS
+eco-1                connections                                                                  equiv PASS, first plan
+eco-2                ECO routing                                                                  38 corner markers, stopped
+eco-3                ECO routing                                                                  stopped in round 6
+eco-4                ECO routing                                                                  50 nets released, stopped
+eco-5                ECO, sign-off     2       50,421  +1.0       0         +11.0            0    83 nets rerouted, 29 PASS
+route-15             ECO, sign-off     2       50,421  +1.0       0         +11.0            0    7,070 (cells), 83 nets rerouted, PASS
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -98,3 +104,5 @@ Records:
 * :doc:`route_13`: the spare cells, the views proven against the block, the GDS and a
   chip-level router, and the clean run of release 1.4 (``spares-tied``, ``spares-clocked``,
   ``route-13``, ``route-14``).
+* :doc:`release_15`: the SATURATED status bit on release 1.4's spares, its plan, review, layout
+  trials and clean run (``eco-1`` to ``eco-5``, ``route-15``).
