@@ -126,21 +126,29 @@ views-update:
 # KLayout's Python module reads the GDS
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Full sign-off from a clean build: release 1.4's layout, then release 1.5's patch on it. Release
-# 1.4's checks run beside the patch, which reads release 1.4's results alone. Every check of both
-# releases runs, and the target fails if any failed.
+# Full sign-off from a clean build: every stage to GDS, the ECO and the views, then the
+# sign-off steps. The target fails if any step failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_eco.odb
 SIGNOFF_LOGS = $(CURDIR)/build/signoff/logs
 signoff:
-	rm -rf $(FLOW_WORK) $(VIEWS) $(SIGNOFF_LOGS) $(ECO_WORK) $(ECO_SIGNOFF_LOGS)
+	rm -rf $(FLOW_WORK) $(VIEWS) $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory final views
-	status=0; \
-	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-checks eco || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-checks || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-checks
 
-# The sign-off steps alone, on the database that the stages left. The settings below select
-# release 1.4, and eco-signoff-checks sets them for release 1.5.
+# The reference model and the testbench are locked, so their changes since the lock are the
+# patches in patches/, which this target applies to copies in build/src. design.json lists
+# the copies.
+SOURCES = $(CURDIR)/build/src
+.PHONY: sources
+sources:
+	rm -rf $(SOURCES)
+	mkdir -p $(SOURCES)
+	cp -r model tb $(SOURCES)
+	for part in model tb; do \
+	    patch -p1 -d $(SOURCES) < patches/$$part.patch || exit 1; \
+	done
+
+# The sign-off steps alone, on the database that the stages left
 SIGNOFF_CONFIG = signoff/mimo_decoder.toml
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_ODB = $(FINAL_ODB)
@@ -150,7 +158,7 @@ SIGNOFF_RTL = rtl
 SIGNOFF_BUILD = build
 SIGNOFF_ORFS = $(ORFS)
 USED_SPARES =
-signoff-checks:
+signoff-checks: sources
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; passed=0; \
 	check() { \
 	    name=$$1; shift; echo "signoff: running $$name"; \
@@ -189,87 +197,6 @@ signoff-checks:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release 1.5's sign-off steps: its own configuration, the patched RTL and testbench, the patched
-# layout and its views, and the spares in use
-ECO_SIGNOFF_LOGS = $(CURDIR)/build/signoff/eco_logs
-eco-signoff-checks:
-	$(MAKE) --no-print-directory signoff-checks SIGNOFF_CONFIG=signoff/mimo_decoder_eco.toml \
-	    SIGNOFF_OUT=build/signoff/eco SIGNOFF_LOGS=$(ECO_SIGNOFF_LOGS) \
-	    SIGNOFF_ODB=$(ECO_RESULTS)/6_eco.odb SIGNOFF_VIEWS=$(ECO_VIEWS) \
-	    SIGNOFF_DESIGN=eco/design.json SIGNOFF_RTL=$(ECO_SOURCES)/rtl SIGNOFF_BUILD=$(ECO_WORK) \
-	    SIGNOFF_ORFS='$(ECO_ORFS)' USED_SPARES=$(ECO_RESULTS)/eco_spares.tsv
-
-# Release 1.5, a metal-only change on release 1.4's routed database. The RTL, model and
-# testbench are copied with the patches in eco/ applied, the patched RTL is synthesized for the
-# equivalence check, eco/patch.tcl connects the spare cells, and eco/route.tcl routes the changed
-# nets alone. The stages always run again, since together they take a few minutes.
-ECO_WORK = $(CURDIR)/build/eco
-ECO_SOURCES = $(ECO_WORK)/src
-ECO_FLOW = $(ECO_WORK)/flow
-ECO_RESULTS = $(ECO_FLOW)/results/asap7/mimo_decoder/base
-ECO_VIEWS = $(ECO_WORK)/views
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-    DESIGN_CONFIG=$(CURDIR)/eco/config.mk WORK_HOME=$(ECO_FLOW) NUM_CORES=$(FLOW_THREADS) \
-    DONT_USE_CELLS="$(DONT_USE)"
-.PHONY: eco-sources eco-synth eco-layout eco-views eco-views-update eco eco-signoff-checks
-
-eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl model tb $(ECO_SOURCES)
-	for part in rtl model tb; do \
-	    patch -p1 -d $(ECO_SOURCES) < eco/$$part.patch || exit 1; \
-	done
-
-eco-synth: eco-sources
-	$(ECO_ORFS) clean_synth
-	$(ECO_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
-
-# The patch reads release 1.4's final database, which the base stages leave in FLOW_RESULTS.
-# The routing step streams the GDS with release 1.4's layer map, whose LEF paths count from
-# release 1.4's results folder. It runs on eight threads whatever FLOW_THREADS says, so that it
-# repeats exactly, and releases the held nets of eco/released_nets.txt from its first round.
-eco-layout:
-	test -f $(FINAL_ODB)
-	mkdir -p $(ECO_RESULTS)
-	rm -rf $(ECO_RESULTS)/6_eco*
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl RUN_LOG_NAME_STEM=eco_patch \
-	    BASE_RESULTS=$(FLOW_RESULTS) PATCH_FILE=$(CURDIR)/eco/patch.tsv
-	gds_files=$$($(ORFS) print-GDS_FILES | sed -n 's/^GDS_FILES: //p'); \
-	gds_empty=$$($(ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p'); \
-	RESULTS_DIR=$(FLOW_RESULTS) OBJECTS_DIR=$(FLOW_WORK)/objects/asap7/mimo_decoder/base \
-	    GDS_FILES="$$gds_files" GDS_ALLOW_EMPTY="$$gds_empty" ORIGINAL_ODB=$(FINAL_ODB) \
-	    NUM_CORES=8 FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON) RELEASED_NETS=$(CURDIR)/eco/released_nets.txt \
-	    eco/route.sh $(ECO_RESULTS)/6_eco_connected.odb $(ECO_RESULTS)/eco_nets.txt $(ECO_RESULTS)/6_eco
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/finish.tcl RUN_LOG_NAME_STEM=eco_finish
-	cp $(FLOW_RESULTS)/spares.tsv $(FLOW_RESULTS)/bit_slices.tsv $(ECO_RESULTS)
-
-eco-views:
-	rm -rf $(ECO_VIEWS)
-	for mode in func shift; do \
-	    for corner in slow fast; do \
-	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
-	            VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS) || exit 1; \
-	    done; \
-	done
-	cp $(ECO_RESULTS)/6_eco.gds $(ECO_VIEWS)/mimo_decoder.gds
-	cp $(ECO_RESULTS)/6_eco.v $(ECO_VIEWS)/mimo_decoder.v
-	cp constraints/func.sdc constraints/shift.sdc flow/bit_slices.tcl $(ECO_VIEWS)
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views \
-	    VIEWS_DIR=$(ECO_VIEWS)
-	ls -l $(ECO_VIEWS)
-
-# No pin moves, so release 1.5 keeps release 1.4's abstract, and eco/views holds the Liberty
-eco-views-update:
-	mkdir -p eco/views
-	cp $(addprefix $(ECO_VIEWS)/,$(filter %.lib,$(COMMITTED_VIEWS))) eco/views/
-	ls -l eco/views
-
-eco:
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory eco-views
-
 # Synthesis through global placement, the flow's own checks in both modes, the early
 # sign-off and the floorplan check, all on the globally placed database. The stage reports
 # are left out to save time.
@@ -294,16 +221,10 @@ picture:
 	QT_QPA_PLATFORM=offscreen ODB=$(FINAL_ODB) IMAGE=$(CURDIR)/doc/images/routed.png \
 	    openroad -exit -no_splash scripts/layout_picture.tcl
 
-# Release 1.5's layout picture, with the spares in use and their new nets marked
-.PHONY: eco-picture
-eco-picture:
-	QT_QPA_PLATFORM=offscreen ODB=$(ECO_RESULTS)/6_eco.odb IMAGE=$(CURDIR)/doc/images/routed_eco.png \
-	    USED_SPARES=$(ECO_RESULTS)/eco_spares.tsv openroad -exit -no_splash scripts/layout_picture.tcl
-
 # Continuous integration: the function checks in signoff, the project's own RTL checks and
 # the flow through global placement with its early sign-off and floorplan check
 .PHONY: ci
-ci:
+ci: sources
 	@passed=0; failed=0; \
 	step() { \
 	    name=$$1; shift; echo "ci: running $$name"; \

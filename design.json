@@ -45,8 +45,8 @@
   "bench": {
     "top": "mimo_decoder_tb",
     "files": [
-      "model/mimo_decoder_model_pkg.sv",
-      "tb/mimo_decoder_tb.sv"
+      "build/src/model/mimo_decoder_model_pkg.sv",
+      "build/src/tb/mimo_decoder_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -61,11 +61,12 @@
       "+test=meet +seed=9",
       "+test=core_reset +seed=6",
       "+test=ctrl_reset +seed=7",
-      "+test=min_reset +seed=8"
+      "+test=min_reset +seed=8",
+      "+test=saturated +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/mimo_decoder_model_pkg.sv",
+  "model": "build/src/model/mimo_decoder_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x256"

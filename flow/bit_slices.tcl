@@ -42,30 +42,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     lappend groups $accumulator($lane,i) $accumulator($lane,q)
 }
 
-# Release the slices once the clock tree is in. The flow sources this script twice: before
-# global placement, where it places every slice flop FIRM at its slot, and after clock tree
-# synthesis, where it finds them all FIRM and sets them PLACED so that timing repair can
-# resize them. Released before the clock tree, they get pushed aside by up to 1.6 um when
-# the clock buffers are legalized. Repair can still move a resized flop by a few sites.
-set firm 0
-set total 0
-foreach group $groups {
-    dict for {bit inst} $group {
-        incr total
-        if {[$inst getPlacementStatus] eq "FIRM"} {
-            incr firm
-        }
-    }
-}
-if {$total > 0 && $firm == $total} {
-    foreach group $groups {
-        dict for {bit inst} $group {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    puts "Bit slices: released $total flops to PLACED"
-    return
-}
+# The flow sources this script once, before global placement. It places every slice flop
+# FIRM at its slot, and the flops stay FIRM to the end of the flow, so that neither the
+# legalization of the clock buffers nor timing repair moves or resizes them.
 
 # Check the register sizes
 set bank_count 8

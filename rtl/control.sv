@@ -46,6 +46,8 @@ module control
   input  logic [15:0]            frame_count,
   output logic                   restart_clear,
   output logic                   tlast_error_clear,
+  input  logic                   saturated_sticky,
+  output logic                   saturated_clear,
 
   output logic                   codebook_write,
   output logic                   codebook_read,
@@ -66,7 +68,7 @@ module control
   localparam logic [2:0] REGISTER_RESTART_COUNT = 3'd6;
   localparam logic [2:0] REGISTER_FRAME_COUNT   = 3'd7;
 
-  localparam logic [31:0] IDENTITY = {16'h4D44, 8'd1, 8'(LANES)};
+  localparam logic [31:0] IDENTITY = {16'h4D44, 8'd2, 8'(LANES)};
 
   localparam logic [1:0] RESPONSE_OKAY   = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
@@ -265,6 +267,7 @@ module control
   always_ff @(posedge ctrl_clk) begin
     restart_clear <= status_write & write_strobe[1] & write_data[8];
     tlast_error_clear <= status_write & write_strobe[1] & write_data[9];
+    saturated_clear <= status_write & write_strobe[1] & write_data[10];
   end
 
   // capture read request
@@ -315,7 +318,8 @@ module control
         REGISTER_TILES:         register_value = {24'd0, tiles};
         REGISTER_PHASE_SEED:    register_value = phase_seed;
         REGISTER_INDEX_SEED:    register_value = index_seed;
-        REGISTER_STATUS:        register_value = {22'd0, tlast_error_sticky, restart_sticky, 6'd0, core_reset_seen, frame_active};
+        REGISTER_STATUS:        register_value = {21'd0, saturated_sticky, tlast_error_sticky, restart_sticky, 6'd0, core_reset_seen,
+                                                  frame_active};
         REGISTER_RESTART_COUNT: register_value = {16'd0, restart_count};
         REGISTER_FRAME_COUNT:   register_value = {16'd0, frame_count};
       endcase

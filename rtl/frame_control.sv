@@ -50,6 +50,9 @@ module frame_control
   output logic [15:0]                  frame_count,
   input  logic                         restart_clear,
   input  logic                         tlast_error_clear,
+  input  logic                         saturation,
+  output logic                         saturated_sticky,
+  input  logic                         saturated_clear,
 
   output logic                         bin_last_accepted
 );
@@ -63,15 +66,18 @@ module frame_control
   logic frame_start_previous;
   logic restart_clear_previous;
   logic tlast_error_clear_previous;
+  logic saturated_clear_previous;
   logic frame_strobe;
   logic restart_clear_edge;
   logic tlast_error_clear_edge;
+  logic saturated_clear_edge;
 
   always_ff @(posedge clk) begin
     frame_start_sampled <= frame_start;
     frame_start_previous <= frame_start_sampled;
     restart_clear_previous <= restart_clear;
     tlast_error_clear_previous <= tlast_error_clear;
+    saturated_clear_previous <= saturated_clear;
   end
 
   assign frame_strobe = frame_start_sampled && !frame_start_previous;
@@ -80,6 +86,7 @@ module frame_control
   // second cycle of the control pulse is kept.
   assign restart_clear_edge = restart_clear && !restart_clear_previous;
   assign tlast_error_clear_edge = tlast_error_clear && !tlast_error_clear_previous;
+  assign saturated_clear_edge = saturated_clear && !saturated_clear_previous;
 
   // frame state
   logic [SLOT_WIDTH-1:0] slot;
@@ -94,6 +101,10 @@ module frame_control
   logic                  tile_half;
   logic [1:0]            half_free;
   logic [SHIFT_WIDTH-1:0] frame_shift;
+  logic [SHIFT_WIDTH-1:0] start_shift;
+  logic [7:0]            start_tiles;
+  logic [31:0]           start_phase_seed;
+  logic [31:0]           start_index_seed;
 
   logic [SLOT_WIDTH-1:0] slot_next;
   logic                  start_request_next;
@@ -156,8 +167,8 @@ module frame_control
     if (start_now) begin
       first_bin_next = 1'b1;
       bin_in_tile_next = '0;
-      tiles_left_next = tiles;
-      frame_active_next = tiles != 8'd0;
+      tiles_left_next = start_tiles;
+      frame_active_next = start_tiles != 8'd0;
     end else begin
       first_bin_next = first_bin && !bin_end;
       bin_in_tile_next = bin_in_tile + BIN_WIDTH'(bin_end);
@@ -210,17 +221,27 @@ module frame_control
     end
   end
 
-  // copy shift at start
+  // Copy the settings when a strobe finds ENABLE set, because the start
+  // can begin cycles later, after a write or a control reset.
+  always_ff @(posedge clk) begin
+    if (frame_strobe && enable) begin
+      start_shift <= shift;
+      start_tiles <= tiles;
+      start_phase_seed <= phase_seed;
+      start_index_seed <= index_seed;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start_now) begin
-      frame_shift <= shift;
+      frame_shift <= start_shift;
     end
   end
 
   // generator and codebook requests
   assign generator_restart = start_now;
-  assign generator_phase_seed = phase_seed;
-  assign generator_index_seed = index_seed;
+  assign generator_phase_seed = start_phase_seed;
+  assign generator_index_seed = start_index_seed;
   assign decoder_index = generator_index;
 
   always_ff @(posedge clk) begin
@@ -288,6 +309,15 @@ module frame_control
                             || (accept && s_axis_tlast != (slot == LAST_SAMPLE_SLOT));
       restart_count <= restart_count + 16'(early_strobe);
       frame_count <= frame_count + 16'(start_now);
+    end
+  end
+
+  // SATURATED, set a cycle after a saturated result
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      saturated_sticky <= 1'b0;
+    end else begin
+      saturated_sticky <= (saturated_sticky && !saturated_clear_edge) || saturation;
     end
   end
 

@@ -18,7 +18,8 @@ module mac_lane
   output logic                        result_valid,
   output logic [1:0]                  result_transmitter,
   output logic [2*SAMPLE_WIDTH-1:0]   result_data,
-  output logic                        result_first_of_frame
+  output logic                        result_first_of_frame,
+  output logic                        result_saturated
 );
 
   localparam int ENTRY_WIDTH = 2 * COEFFICIENT_WIDTH;
@@ -61,6 +62,23 @@ module mac_lane
       return SAMPLE_MIN[SAMPLE_WIDTH-1:0];
     end
     return rounded[SAMPLE_WIDTH-1:0];
+  endfunction
+
+  // same rounding as above, true where the result saturates
+  function automatic logic rounding_saturates(
+    input logic signed [ACCUMULATOR_WIDTH-1:0] value,
+    input logic [SHIFT_WIDTH-1:0]              shift_amount
+  );
+    logic signed [ALIGNED_WIDTH-1:0] aligned;
+    logic signed [TRUNCATED_WIDTH-1:0] truncated;
+    logic signed [TRUNCATED_WIDTH:0] rounded;
+    logic round_up;
+    aligned = ALIGNED_WIDTH'(value);
+    aligned = aligned <<< (MAX_SHIFT - int'(shift_amount));
+    truncated = aligned[ALIGNED_WIDTH-1:ROUND_POINT];
+    round_up = aligned[ROUND_POINT-1] && (|aligned[ROUND_POINT-2:0] || truncated[0]);
+    rounded = (TRUNCATED_WIDTH + 1)'(truncated) + (TRUNCATED_WIDTH + 1)'(round_up);
+    return rounded > SAMPLE_MAX || rounded < SAMPLE_MIN;
   endfunction
 
   // add three words into a sum and a carry word, with a carry into bit 0
@@ -419,6 +437,8 @@ module mac_lane
     result_data[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH] <= round_accumulator(accumulator_q[round_transmitter], round_shift);
     result_transmitter <= round_transmitter;
     result_first_of_frame <= round_first_of_frame;
+    result_saturated <= rounding_saturates(accumulator_i[round_transmitter], round_shift)
+                        || rounding_saturates(accumulator_q[round_transmitter], round_shift);
   end
 
   always_ff @(posedge clk) begin

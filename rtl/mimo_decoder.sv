@@ -77,6 +77,8 @@ module mimo_decoder
   logic [15:0]            frame_count;
   logic                   restart_clear;
   logic                   tlast_error_clear;
+  logic                   saturated_sticky;
+  logic                   saturated_clear;
   logic                   codebook_write;
   logic                   codebook_read;
   logic [9:0]             codebook_address;
@@ -122,6 +124,8 @@ module mimo_decoder
     .frame_count          (frame_count),
     .restart_clear        (restart_clear),
     .tlast_error_clear    (tlast_error_clear),
+    .saturated_sticky     (saturated_sticky),
+    .saturated_clear      (saturated_clear),
     .codebook_write       (codebook_write),
     .codebook_read        (codebook_read),
     .codebook_address     (codebook_address),
@@ -177,6 +181,7 @@ module mimo_decoder
   logic [SHIFT_WIDTH-1:0]        sample_shift;
   logic [1:0]                    half_released;
   logic                          bin_last_accepted;
+  logic                          saturation;
 
   frame_control u_frame_control (
     .clk                  (core_clk),
@@ -219,6 +224,9 @@ module mimo_decoder
     .frame_count          (frame_count),
     .restart_clear        (restart_clear),
     .tlast_error_clear    (tlast_error_clear),
+    .saturation           (saturation),
+    .saturated_sticky     (saturated_sticky),
+    .saturated_clear      (saturated_clear),
     .bin_last_accepted    (bin_last_accepted)
   );
 
@@ -267,6 +275,7 @@ module mimo_decoder
   logic [1:0]                lane_transmitter [LANES];
   logic [2*SAMPLE_WIDTH-1:0] lane_data [LANES];
   logic [LANES-1:0]          lane_first_of_frame;
+  logic [LANES-1:0]          lane_saturated;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -291,9 +300,13 @@ module mimo_decoder
       .result_valid         (lane_valid[lane]),
       .result_transmitter   (lane_transmitter[lane]),
       .result_data          (lane_data[lane]),
-      .result_first_of_frame(lane_first_of_frame[lane])
+      .result_first_of_frame(lane_first_of_frame[lane]),
+      .result_saturated     (lane_saturated[lane])
     );
   end
+
+  // saturated result in any lane
+  assign saturation = |(lane_valid & lane_saturated);
 
   assign last_lane_loaded = lane_load[LANES-1];
 
