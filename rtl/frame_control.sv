@@ -141,8 +141,11 @@ module frame_control
   assign admit = bin_start && !tile_open;
 
   // A start waits for a bin boundary with the input closed, and for any
-  // matrix read in flight to land so that it cannot be taken for bin 0.
-  assign start_now = start_request && slot == '0 && !s_axis_tready && !read_in_flight;
+  // matrix read in flight to land so that it cannot be taken for bin 0. It
+  // also waits out a strobe that acts in the same cycle, so that it takes
+  // that strobe's copy of the settings.
+  assign start_now = start_request && slot == '0 && !s_axis_tready && !read_in_flight
+                     && !(frame_strobe && enable);
   assign early_strobe = frame_strobe && enable && frame_active;
 
   // Refill the read register once the generator holds the next bin and
