@@ -62,7 +62,8 @@
       "+test=core_reset +seed=6",
       "+test=ctrl_reset +seed=7",
       "+test=min_reset +seed=8",
-      "+test=saturated +seed=10"
+      "+test=saturated +seed=10",
+      "+test=start_settings +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
