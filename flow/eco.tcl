@@ -106,6 +106,48 @@ proc mend_hold {round mode} {
     }
 }
 
+# Split each net of eight loads or more whose loads the timer reads over the slew target on the
+# extracted wires: those loads move to a new BUFx4 at their centre. repair_design judges slew on
+# its own estimate (EST-0027), and left a scan enable net of 74 loads at up to 334 ps against
+# Liberty's 320 ps, where the wire, not the driver, makes most of the slew.
+set slew_target 304.0
+set slew_mended 0
+proc mend_slew {} {
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+                || [llength [$net getITerms]] < 9} {
+            continue
+        }
+        set over {}
+        set x 0
+        set y 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > $::slew_target} {
+                lappend over $pin
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+            }
+        }
+        if {![llength $over]} {
+            continue
+        }
+        incr ::slew_mended
+        set buffer eco_slew_$::slew_mended
+        insert_buffer -load_pins $over -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $buffer \
+            -net_name eco_slew_net_$::slew_mended
+        set inst [$::block findInst $buffer]
+        $inst setLocation [expr {$x / [llength $over]}] [expr {$y / [llength $over]}]
+        puts "ECO: $name has [llength $over] loads over $::slew_target ps, moved to $buffer"
+    }
+}
+
 # The modes. The shift constraints are read over the functional ones, so the functional case
 # analysis on scan_en is removed first.
 set ::clock_tree_built 1
@@ -322,6 +364,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         # Repair slew with a small margin under Liberty's 320 ps, then hold at every corner in
         # both modes
         repair_design -slew_margin 5
+        mend_slew
         repair_timing -hold -hold_margin $hold_margin -verbose
         mend_hold $round func
         report_corners "Round $round, functional mode after repair"
