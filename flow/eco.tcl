@@ -107,9 +107,10 @@ proc mend_hold {round mode} {
 }
 
 # Split each net of eight loads or more whose loads the timer reads over the slew target on the
-# extracted wires: those loads move to a new BUFx4 at their centre. repair_design judges slew on
-# its own estimate (EST-0027), and left a scan enable net of 74 loads at up to 334 ps against
-# Liberty's 320 ps, where the wire, not the driver, makes most of the slew.
+# extracted wires: those loads move to a new BUFx4 at their centre, but for the pins of held
+# cells, which stay. repair_design judges slew on its own estimate (EST-0027), and left a scan
+# enable net of 74 loads at up to 334 ps against Liberty's 320 ps, where the wire, not the
+# driver, makes most of the slew.
 set slew_target 304.0
 set slew_mended 0
 proc mend_slew {} {
@@ -123,7 +124,7 @@ proc mend_slew {} {
         set x 0
         set y 0
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
+            if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} {
                 continue
             }
             set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
