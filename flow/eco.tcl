@@ -140,12 +140,11 @@ proc mend_slew {} {
             continue
         }
         incr ::slew_mended
-        set buffer eco_slew_$::slew_mended
-        insert_buffer -load_pins $over -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $buffer \
-            -net_name eco_slew_net_$::slew_mended
-        set inst [$::block findInst $buffer]
+        set buffer [insert_buffer -load_pins $over -buffer_cell BUFx4_ASAP7_75t_L \
+            -buffer_name eco_slew_$::slew_mended -net_name eco_slew_net_$::slew_mended]
+        set inst [sta::sta_to_db_inst $buffer]
         $inst setLocation [expr {$x / [llength $over]}] [expr {$y / [llength $over]}]
-        puts "ECO: $name has [llength $over] loads over $::slew_target ps, moved to $buffer"
+        puts "ECO: $name has [llength $over] loads over $::slew_target ps, moved to [$inst getName]"
     }
 }
 
