@@ -142,3 +142,47 @@ DR28   Chains 0, 3 and 7 grow, and chain 7's     Minor     The integration notes
        scan_out inverts against release 1.4                chain lengths, and its chain list is      7 of 453)
                                                            written beside the database
 =====  ========================================  ========  ========================================  ========================================
+
+The frame-start change of release 1.6 was reviewed before its layout run by a reviewer with no
+part in it, from the requirements, the specification and interface with the change, and the RTL
+and model of frame control. DR29 changed the RTL, DR30, DR32 and DR36 the documents and DR31
+the bench. DR33 to DR35 are open.
+
+=====  ========================================  ========  ========================================  ========================================
+Row    Failing case                              Severity  Fix                                       Covered by
+=====  ========================================  ========  ========================================  ========================================
+DR29   A strobe that acts at the edge at which   Serious   The start waits one edge for a strobe     Bench start_settings: second strobe 3
+       a waiting restart begins is dropped, and            that acts in its cycle and takes that     cycles before to 8 after the restart
+       the restart runs with the earlier                   strobe's copy                             begins, which failed at offset 3 without
+       strobe's copy                                                                                 the wait
+DR30   The documents gave no edge at which the   Minor     Control reset alone gives the edge: a     Bench start_settings: control reset
+       control registers reset, and strobes                strobe that acts at or before the second  sweep requires a frame up to offset 2
+       acting 1 and 2 core edges after the                 low control edge copies the earlier       and none from 3
+       first low sample of ctrl_rst_n still                settings
+       start frames
+DR31   No bench run caught the old settings      Minor     New bench run start_settings              Bench start_settings fails on the
+       timing: every run passed on a frame                                                           previous frame control in every case
+       control that read the registers at the
+       start
+DR32   The outcome of a strobe around a core     Minor     A row in Requests that meet               Not covered by a directed case. The
+       reset was not given                                                                           bench core_reset run agrees with the row
+DR33   FRAME_COUNT counts every strobe that      Minor     None in the RTL, which follows the        Bench start_settings corrects the
+       finds ENABLE set in the model, and                  interface. The model is locked            model's count in its two second-strobe
+       frames started in the RTL and the                                                             cases. Open
+       interface. Two enabled strobes while a
+       restart waits give +2 and +1
+DR34   A strobe that acts at the edge that       Minor     None, the model is locked                 No bench case places a strobe at that
+       accepts a frame's last sample is early                                                        edge. Open
+       in the RTL and the specification, but
+       starts a frame without RESTART in the
+       model
+DR35   Between the last sample of a frame's      Minor     None in this release                      Not covered. Open
+       final bin and a waiting restart,
+       FRAME_ACTIVE reads 0 for up to 3 cycles
+       where the model reads 1, and the
+       documents give no edge at which such a
+       restart begins
+DR36   Wording: an early strobe was defined by   Minor     Both sentences use the edge at which the  Documents only
+       when it arrives, the next sentence by               strobe acts
+       when it acts
+=====  ========================================  ========  ========================================  ========================================

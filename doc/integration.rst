@@ -242,11 +242,10 @@ store one flip-flop a slot, in bit order. ``make views`` copies it into ``build/
 sources it as the hook before global placement, on the floorplanned database with the SRAMs in
 place. It finds the registers by name in the flat netlist, checks their widths, sets every slice
 flip-flop FIRM at the free site nearest its slot and writes the slots to ``bit_slices.tsv`` in the
-results folder. It stops with an error if a register has the
-wrong size, an SRAM is missing or no free site lies within 3 um of a slot. Sourced again on a
-database where every slice flip-flop is FIRM, it only sets them PLACED. The flow does not yet
-source it a second time, so in ``route-2-eco`` the flip-flops stayed FIRM to the end and repair
-could not resize them.
+results folder. It stops with an error if a register has the wrong size, an SRAM is missing or
+no free site lies within 3 um of a slot. The flow sources it once, so the slice flip-flops stay
+FIRM to the end of the flow, and neither the legalization after the clock tree nor timing repair
+moves or resizes them.
 
 ``scripts/check_bit_slices.tcl`` measures every slice flip-flop's distance from its slot on a
 finished database and fails above 2 um. It also fails if a flip-flop of a sliced register has no
@@ -277,19 +276,16 @@ scan input tied low. The flow writes ``spares.tsv`` beside the database with eac
 place and orientation. To use a spare, disconnect the inputs that the change needs from the tie
 net and route the new nets. The spares are FIRM and keep their places.
 
-Release 1.5 uses 33 of them (the specification gives each one's function). ``eco/patch.tcl``
-writes ``eco_spares.tsv`` beside release 1.5's database with their places and clock leaves, and
-the spare and scan checks take that list as the spares in use.
+No spare is in use in release 1.6. Release 1.5 used 33 of them for its metal-only change
+(``runs/release_15.rst``).
 
-Release 1.5
------------
+Releases
+--------
 
-Release 1.5 is built from release 1.4's database by ``make eco``, which writes its database,
-GDS, netlist and SPEF in ``build/eco/flow/results/asap7/mimo_decoder/base`` and its views in
-``build/eco/views``. Every pin, the outline, the placement and the layers below M2 are those of
-release 1.4, so its LEF is release 1.4's ``views/mimo_decoder.lef``, which the sign-off checks.
-Its four Liberty views are in ``eco/views``. The netlist, SPEF and GDS differ from release 1.4's.
-Firmware can tell the releases apart by ID bits 15 to 8 (1 or 2).
+Release 1.6 is a new layout from the RTL on the frozen floorplan, so its netlist, SPEF, GDS and
+Liberty views replace release 1.5's. Its pins, outline and LEF are unchanged. The registers and
+ports are release 1.5's, and ID bits 15 to 8 read 2 in both, so firmware cannot tell release 1.5
+from release 1.6 by ID. Release 1.4 reads 1.
 
 Hand-off views
 --------------

@@ -118,11 +118,19 @@ Bit    Name           Access  Meaning
 10     SATURATED      W1C     a decoded result saturated in the final rounding (release 1.5)
 =====  =============  ======  ==================================================================
 
-The sticky bits, RESTART_COUNT and FRAME_COUNT live in the core domain and clear on a core reset.
-When an event and a write of 1 meet in the same cycle, the event wins and the bit stays set.
+A read returns the fields as they stand at the edge that takes it (``s_axil_arready`` high).
+STATUS bits 0, 1, 8 and 9, RESTART_COUNT and FRAME_COUNT show an event in every read taken 6 or
+more core cycles after it. The event is the edge at which a strobe acts or a sample is accepted,
+for a restart that waits the edge that accepts the last sample of the bin in progress, and for
+CORE_RESET the first edge that samples ``core_rst_n`` low or high.
 
-ID's version field reads 1 in release 1.4 and 2 in release 1.5, which adds SATURATED. In release
-1.4 bit 10 of STATUS reads 0. SATURATED is set when the rounding of a lane's result, in I or in
+The sticky bits, RESTART_COUNT and FRAME_COUNT live in the core domain and clear on a core reset.
+A write of 1 clears a sticky bit at the first core edge after the edge that takes the write
+(``s_axil_awready`` high). An event at that edge wins, and the bit stays set.
+
+ID's version field reads 1 in release 1.4 and 2 from release 1.5 on, which adds SATURATED.
+Release 1.6 changes no register or port, so it reads 2 as well. In release 1.4 bit 10 of STATUS
+reads 0. SATURATED is set when the rounding of a lane's result, in I or in
 Q, lies outside -32768 to 32767 and the result is clamped to a bound. A result that rounds to
 exactly 32767 or -32768 does not set it. The specification gives the core cycle in which the bit is
 set.
@@ -152,5 +160,10 @@ First access after a control reset ends         Accepted and completed normally
 Sample offered during a core reset              Not accepted, ``s_axis_tready`` low
 Write of 1 to a sticky bit during its event     The bit stays set
 ``frame_start`` with ENABLE clear               Ignored
+``frame_start`` during a core reset             Ignored up to the first edge that samples
+                                                ``core_rst_n`` high, and a pulse first sampled
+                                                before that edge starts nothing
+Write of CONTROL, TILES or a seed and           Order free: the strobe sees ENABLE and copies the
+``frame_start`` together                        settings in one cycle, before or after the write
 ``frame_start`` during a frame                  Early strobe, restart at the next bin boundary
 ==============================================  =================================================

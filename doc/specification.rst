@@ -163,6 +163,24 @@ and one for the bin being read. Each entry has a valid bit that the lane sets wh
 entry. The corner-turn writer takes entries in virtual-channel order, one a cycle, each as soon as
 its valid bit is set. At full rate this is never ahead of the lanes.
 
+Saturation flag
+---------------
+
+A result saturates when ``rhe(acc[t], 13 + SHIFT)`` lies outside -32768 to 32767, in I or in Q.
+A result that rounds to exactly 32767 or -32768 does not saturate. Each lane registers a flag
+beside its result, on the result register's clock, so the flag always belongs to the result
+beside it. The sticky bit ``SATURATED`` (STATUS bit 10) in frame control is set on the next core
+edge when a lane's ``result_valid`` is high with its flag set. The bit is therefore set one core cycle after the
+result register takes the saturated result. Counted from the core edge that accepts the lane's
+symbol 3 sample of the bin (sample ``3L + r`` of lane ``r``), the sticky bit is loaded at edge
+``11 + t`` for transmitter ``t``, and a STATUS read from that cycle on returns bit 10 set. The
+accumulators' partial sums never reach the compare, so a partial sum out of range sets nothing.
+
+The clear follows bits 8 and 9. A write of 1 to bit 10 with ``s_axil_wstrb[1]`` set registers
+``saturated_clear`` in the control domain for one control cycle, and frame control acts on the
+first of its two core cycles only (``saturated_clear`` high and its registered copy low). In that
+cycle an event sets the bit again, so the event wins. A core reset clears the bit.
+
 Corner turn
 -----------
 
@@ -199,28 +217,34 @@ boundaries and loses no data.
 Frames
 ------
 
-``frame_start`` starts a frame when ``ENABLE`` is set, and is ignored otherwise. At a start the
-core copies ``SHIFT``, ``TILES``, ``PHASE_SEED`` and ``INDEX_SEED``, reseeds the generator,
-discards any look-ahead, computes bin 0's phases and index, and refills the codebook read
-register. ``s_axis_tready`` is low meanwhile, for at most 16 cycles, and afterwards until the
-first tile's half is free.
+``frame_start`` starts a frame when ``ENABLE`` is set, and is ignored otherwise. A strobe that
+finds ``ENABLE`` set copies ``SHIFT``, ``TILES``, ``PHASE_SEED`` and ``INDEX_SEED`` in the cycle in
+which it acts. The start or restart that it causes uses that copy, even if ``ENABLE`` clears or the
+control domain is reset before it begins, and a later strobe while a restart waits replaces the
+copy. At a start the core reseeds the generator, discards any look-ahead, computes bin 0's phases
+and index, and refills the codebook read register. ``s_axis_tready`` is low meanwhile, for at most
+16 cycles, and afterwards until the first tile's half is free.
 
 A frame accepts ``128 * TILES`` bins. ``TILES = 0`` gives a frame that accepts no bins and ends at
 once. After the last bin the input stays not ready until the next strobe.
 
-The decoder registers ``frame_start``, so a strobe sampled at one clock edge acts from the next.
-A bin whose first sample is accepted at that next edge still belongs to the current frame.
+The decoder registers ``frame_start``, so a strobe sampled at one clock edge acts from the next. A
+bin whose first sample is accepted at that next edge still belongs to the current frame.
 
-A strobe that arrives before the current frame has accepted its last bin is an early strobe. The
-decoder finishes the bin in progress (a bin is in progress once its first sample has been
-accepted, counting the edge after the strobe) and then restarts with the new settings. With no
-bin in progress the restart begins at once. The incomplete tile is discarded without output: its bins are
-still decoded and written, but the writer starts the new frame's tile 0 in the same half when the
-first-of-frame mark reaches it. The sticky bit ``RESTART`` is set and ``RESTART_COUNT`` counts the
-event. Tiles that were already complete are delivered as usual, before the new frame's first tile.
+A strobe that acts before the current frame has accepted its last bin is an early strobe. A strobe
+that acts at the edge that accepts the frame's last sample is early too. The decoder finishes the
+bin in progress (a bin is in progress once its first sample has been accepted, counting the edge
+after the strobe) and then restarts with the strobe's copy. With no bin in progress the restart
+begins at once. A strobe that acts at the edge at which a restart would begin delays it by one
+edge, and the restart takes that strobe's copy. The incomplete tile is discarded without output:
+its bins are still decoded and written, but the writer starts the new frame's tile 0 in the same
+half when the first-of-frame mark reaches it. The sticky bit ``RESTART`` is set and
+``RESTART_COUNT`` counts the event. Tiles that were already complete are delivered as usual, before
+the new frame's first tile. A tile that the bin in progress completes is delivered too.
 
 Clearing ``ENABLE`` lets the current frame finish with its copied settings, and no new frame
-starts. So does a reset of the control domain alone.
+starts. So does a reset of the control domain alone. A restart that a strobe has already asked for
+still takes place with its copy.
 
 Codebook
 --------
@@ -239,7 +263,8 @@ Codebook writes are accepted only while no frame is in progress and ``ENABLE`` i
 codebook write completes with SLVERR and has no effect, on the staging register too. A commit
 that a core reset ends, or that the core refuses because a frame has just started, also
 completes with SLVERR and writes no row. The staging register's content is then undefined, so
-after such an SLVERR firmware writes all eight words of the row again. Codebook reads
+after such an SLVERR firmware writes all eight words of the row again. Either reset leaves it
+undefined as well. Codebook reads
 are accepted at any time. A read waits for a cycle in which the decoder does not read the codebook,
 and returns the word from the SRAM.
 
@@ -576,8 +601,10 @@ Control reset alone
 ~~~~~~~~~~~~~~~~~~~
 
 The control registers take their reset values, so ``ENABLE`` clears, and every AXI4-Lite
-handshake is dropped. The current frame finishes with its copied settings, and no new frame
-starts. A codebook row whose commit the core has already taken is written whole. One whose
+handshake is dropped. The registers take their reset values at the second control edge that
+samples ``ctrl_rst_n`` low, so a strobe that acts at or before that edge still finds ``ENABLE``
+set and copies the earlier settings. The current frame finishes with its copied settings, and no
+later strobe starts a frame. A codebook row whose commit the core has already taken is written whole. One whose
 request the core has not taken is dropped. Either way the row is never partly written.
 
 Test
@@ -732,183 +759,6 @@ checks the ties, the flip-flops' clock nets, the open outputs and the chain list
 standard cell's distance to the nearest group, and reports the spares' share of the cells and
 their leakage.
 
-Release 1.5
------------
-
-Release 1.5 adds the SATURATED status bit (STATUS bit 10) and reads version 2 in ID. It is made
-on release 1.4's routed layout as a change of the metal and via layers alone, with 33 of the
-spare cells. Release 1.4's RTL, scripts and layout stay as they are. The RTL change is
-``eco/rtl.patch``, the model and testbench changes are ``eco/model.patch`` and ``eco/tb.patch``,
-and ``make eco-sources`` applies them to copies in ``build/eco/src``. ``eco/patch.tsv`` gives
-every connection that the change makes on release 1.4's netlist, and ``eco/patch.tcl`` makes them
-on the routed database.
-
-Saturation flag
-~~~~~~~~~~~~~~~
-
-A result saturates when ``rhe(acc[t], 13 + SHIFT)`` lies outside -32768 to 32767, in I or in Q.
-A result that rounds to exactly 32767 or -32768 does not saturate. Each lane registers a flag
-beside its result, on the result register's clock, so the flag always belongs to the result
-beside it. The sticky bit in frame control is set on the next core edge when a lane's
-``result_valid`` is high with its flag set. The bit is therefore set one core cycle after the
-result register takes the saturated result. Counted from the core edge that accepts the lane's
-symbol 3 sample of the bin (sample ``3L + r`` of lane ``r``), the sticky bit is loaded at edge
-``11 + t`` for transmitter ``t``, and a STATUS read from that cycle on returns bit 10 set. The
-accumulators' partial sums never reach the compare, so a partial sum out of range sets nothing.
-
-The clear follows bits 8 and 9. A write of 1 to bit 10 with ``s_axil_wstrb[1]`` set registers
-``saturated_clear`` in the control domain for one control cycle, and frame control acts on the
-first of its two core cycles only (``saturated_clear`` high and its registered copy low). In that
-cycle an event sets the bit again, so the event wins. A core reset clears the bit.
-
-Patch on release 1.4
-~~~~~~~~~~~~~~~~~~~~
-
-The patch taps the nets of release 1.4's netlist in the table below. Synthesis and repair named
-them, so each was found by simulating release 1.4's netlist against the RTL's signals on random
-register states, and the equivalence check proves the result.
-
-======================  ==================================================  ====================
-Net                     Function                                            Driver
-======================  ==================================================  ====================
-``_45045_``             lane 0 I rounds above 32767, inverted                ``_85567_`` OAI21
-``_44541_``             lane 0 Q rounds above 32767, inverted                ``_85046_`` OAI21
-``_45032_``             lane 0 I rounds below -32768                         ``_85554_`` AOI21
-``_44550_``             lane 0 Q rounds below -32768                         ``_85055_`` AOI21
-``_43992_``             lane 1 I rounds above 32767, inverted                ``_84481_`` OAI21
-``_43471_``             lane 1 Q rounds above 32767, inverted                ``_83943_`` OAI21
-``_43979_``             lane 1 I rounds below -32768                         ``_84468_`` AOI21
-``_43458_``             lane 1 Q rounds below -32768                         ``_83930_`` AOI21
-``_00410_``             lane 0 ``result_valid``, inverted                    flip-flop QN
-``_00403_``             lane 1 ``result_valid``, inverted                    flip-flop QN
-``net4560``             core reset, inverted                                 ``place4562`` BUF
-``_16668_``             ``write_address[4]``                                 ``_55645_`` INV
-``_16673_``             ``write_address[2]``                                 ``_55652_`` INV
-``_05074_``             ``write_address[3]``, inverted                       flip-flop QN
-``_45264_``             write ready to a register address                    ``_85841_`` AND4
-``_05108_``             ``write_strobe[1]``, inverted                        flip-flop QN
-``_05096_``             ``write_data[10]``, inverted                         flip-flop QN
-``net4557``             ``read_waiting``, inverted                           ``place4559`` BUF
-``net3329``             read from a register address                         ``place3331`` BUF
-``net3650``             ``read_address[4]``                                  ``place3652`` BUF
-``_16826_``             ``read_address[2]`` and not ``read_address[3]``      ``_55828_`` NOR2
-``_16686_``             ``read_address[4:2]`` is 0                           ``_55668_`` AND3
-``_16837_``             read data bit 10 of release 1.4                      ``_55839_`` AO32
-``_16861_``             read data bit 8 of release 1.4                       ``_55865_`` AO32
-``_16849_``             read data bit 9 of release 1.4                       ``_55852_`` AO32
-======================  ==================================================  ====================
-
-Five spare flip-flops and 28 spare gates take the new logic. The flip-flops' inputs have no
-reset, so the sticky bit's next state is gated with the inverted core reset.
-
-===================  =======  ===============  ================================  ======================================
-Spare                Cell     Place (um)       Clock leaf                        Function
-===================  =======  ===============  ================================  ======================================
-``spare_g16_and``    AND2     97.7, 69.7                                         lane 0 I and Q within 32767
-``spare_g16_inv``    INV      97.9, 70.2                                         lane 0 Q within -32768
-``spare_g16_nand``   NAND2    96.1, 69.7                                         lane 0 saturates, but for I low
-``spare_g16_ao``     AO22     97.4, 70.5                                         lane 0 saturates
-``spare_g16_flop0``  SDFHx1   95.1, 69.9       lane 0 ``result_clk`` (moved)     lane 0 flag
-``spare_g03_and``    AND2     118.7, 13.5                                        lane 1 I and Q within 32767
-``spare_g03_nor``    NOR2     118.5, 14.3                                        lane 1 I and Q within -32768
-``spare_g03_nand``   NAND2    118.6, 14.0                                        lane 1 saturates
-``spare_g03_flop0``  SDFHx1   115.9, 14.0      lane 1 ``result_clk_leaf_1``      lane 1 flag
-``spare_g16_oai``    OAI22    97.4, 69.9                                         a flag with its ``result_valid``
-``spare_g16_buf``    BUF      97.9, 69.9                                         drives the event 106 um north-west
-``spare_g39_and``    AND2     32.2, 134.7                                        write address bits 4 and 2
-``spare_g39_nor``    NOR2     31.9, 135.3                                        strobe 1 and data bit 10
-``spare_g39_nand``   NAND2    31.9, 135.0                                        clear write, inverted
-``spare_g39_oai``    OAI22    31.2, 135.0                                        STATUS write, inverted
-``spare_g39_aoi``    AOI22    30.4, 135.3                                        clear next state
-``spare_g39_flop0``  SDFHx1   29.6, 134.7      ungated ``ctrl_clk`` leaf 1       ``saturated_clear``
-``spare_g39_inv``    INV      32.3, 135.0                                        ``saturated_clear``, true
-``spare_g39_buf``    BUF      32.0, 134.7                                        clear delay for hold
-``spare_g36_and``    AND2     31.1, 109.6                                        clear delay for hold
-``spare_g36_buf``    BUF      31.9, 109.1                                        clear delay for hold
-``spare_g36_flop1``  SDFHx1   29.6, 109.9      ungated ``core_clk`` leaf 13      ``saturated_clear_previous``
-``spare_g36_aoi``    AOI22    30.9, 109.9                                        sticky and no clear edge
-``spare_g36_ao``     AO22     31.8, 110.2                                        sticky next state, reset gated
-``spare_g36_flop0``  SDFHx1   29.6, 109.1      ungated ``core_clk`` leaf 13      ``saturated_sticky``
-``spare_g29_nand``   NAND2    31.3, 125.8                                        register read, inverted
-``spare_g29_and``    AND2     31.9, 125.5                                        STATUS address
-``spare_g29_nor``    NOR2     31.8, 126.1                                        sticky bit read
-``spare_g29_ao``     AO22     31.9, 126.4                                        read data bit 10
-``spare_g29_inv``    INV      32.3, 126.1                                        ID address, inverted
-``spare_g29_aoi``    AOI22    31.3, 126.1                                        ID read
-``spare_g29_xor``    XOR2     32.2, 125.5                                        read data bit 8 (version)
-``spare_g39_ao``     AO22     31.4, 135.3                                        read data bit 9 (version)
-===================  =======  ===============  ================================  ======================================
-
-An AOI22, OAI22 or AO22 with its inputs paired serves as a two-input NOR, NAND or OR, and an
-AND2 with its inputs paired as a buffer. Bit 8 of a read of ID is always 1 in release 1.4's
-logic, so an XOR with the ID read clears it. In lane 0 the compare for I below -32768 arrives
-last and drives 15 loads with a slow edge, so it enters the flag's logic at the last gate.
-
-The clear crosses from ``ctrl_clk`` to ``core_clk`` between flip-flops about 25 um apart. Release
-1.4's clears of bits 8 and 9 needed one and two hold buffers on that crossing, so the new clear
-passes a BUF, an AND2 and a BUF after its inverter before it reaches the core domain.
-
-The lanes' result registers have a spare flip-flop on their own leaf only in lane 1. Lane 0's
-flag takes ``spare_g16_flop0``, 11 um from its result register, whose clock pin moves by metal
-from ``g_lane[0].u_lane.g_accumulator[3].accumulator_clk`` to ``g_lane[0].u_lane.result_clk``. It
-is the one clock sink that moves, and the [frozen] table lists it as an exception. The sticky bit,
-its clear edge and the control register are on ungated leaves, so they take every clear and every
-reset. A flip-flop on a gated leaf would miss a clear while its gate is closed, and the
-equivalence check, which proves clock gates as enables, would fail on it.
-
-Scan and routes
-~~~~~~~~~~~~~~~
-
-Each used flip-flop joins a chain of its own clock between two neighbours of that chain, so one
-link is re-made through it, and its scan enable joins the nearest scan enable net.
-
-=================  =====  ============================================  ============================================
-Flip-flop          Chain  After                                         Before
-=================  =====  ============================================  ============================================
-spare_g16_flop0    3      ``g_lane[0].u_lane.result_data[15]``          ``g_lane[0].u_lane.result_data[16]``
-spare_g03_flop0    3      ``u_codebook.matrix[426]``                    ``g_lane[1].u_lane.result_data[1]``
-spare_g36_flop1    0      ``u_frame_control.frame_shift[1]``            ``u_sequence_generator.phase_state[30]``
-spare_g36_flop0    0      ``u_sequence_generator.phase_state[30]``      ``u_frame_control.frame_shift[0]``
-spare_g39_flop0    7      ``u_codebook.done``                           ``u_control.s_axil_rvalid``
-=================  =====  ============================================  ============================================
-
-The tapped nets lie 1 to 25 um from their spares. The longest new nets are the saturation event
-(``eco_saturation``, 106 um from lane 0's group to the sticky bit) and lane 1's flag (75 um to the
-OAI22 in lane 0's group). The routes are made on M2 to M6, so M7, M8 and M9 keep release 1.4's
-metal, and the reserved M7 tracks stay empty.
-
-Chains 0 and 3 grow to 975 and 976 flip-flops and chain 7 to 453. Chain 7 now has an odd length,
-so its ``scan_out`` is inverted against release 1.4's, and test patterns for release 1.5 must be
-made from its own ``scan_chains.txt``, which ``eco/patch.tcl`` writes beside the database.
-
-Only the patch's nets are routed. They are the new nets, the existing nets that gain or lose a
-pin, the five tie nets of the groups in use, whose stubs to the reused pins must go, and lane 0's
-accumulator 3 clock leaf, which loses ``spare_g16_flop0``. ``eco/route.sh`` holds every other net
-as a special net in a routing session of its own, routes the patch's nets on M2 to M6, splices
-their wiring into the connected database, checks the rules around the new wires with every net
-regular, and fails if any other net's wiring changed. No cell is added, removed, moved or
-resized, so a hold miss on a new path is mended with a spare buffer or by routing.
-
-The router checks the corner spacing rule of M2 and M3 (20 nm) between regular wires only, so in
-its session a spacing table asks 20 nm where two shapes do not run in parallel. Where a held
-net's wire still blocks a patch net, or ends within the corner spacing of a new wire, that net is
-released and routed with the patch in the next round. ``eco/released_nets.txt`` lists the nine
-nets that the layout trials released, with the reason for each, and the routing releases them
-from its first round.
-
-Timing of the new paths
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The compares end the lanes' most critical paths. On ``route-14`` at SS the tapped compare nets
-arrive 673 to 757 ps after the clock edge. Lane 0's I-below-minimum compare (``_45032_``) is the
-latest and drives 15 loads, so it enters the flag's last gate, and the other three compares are
-tapped ahead of the buffers that fan them out. On the routed and extracted patch (trial
-``eco-5``, ``runs/release_15.rst``) lane 0's flag has +1.0 ps of setup at SS, lane 1's +14.2 ps,
-and the worst path into a result register +24.1 ps, where ``route-14`` had +35.8 ps. The flag,
-clear and sticky bit launch from flip-flops early in the cycle, so every other new path has most
-of a core cycle. The new scan links join neighbours on the same leaf or a leaf of the same
-branch, and are timed for hold at FF in the shift mode.
-
 Timing closure after routing
 ----------------------------
 
@@ -941,17 +791,21 @@ to 14 ps, 4 ps above the flow's 10 ps (``flow/grt_prepare.tcl``), and slew with 
 under Liberty's limit. Covering the 46 there as well would have needed a margin of 27 ps, which
 9,661 endpoints are under at that stage, so they are left to the post-route ECO.
 
-The ECO (``flow/eco.tcl``) times the routed database on its extracted parasitics at SS, typical
-and FF, repairs slew, then hold in both modes to 11 ps. ``repair_timing`` can read an endpoint
-above the margin where the timer reads it under (``ctrl_reset`` at 11.0 against 7.7 ps in trial
-``eco-trial-2``), so the ECO then buffers each register input that the timer still reads under
-the margin with a BUFx2, up to three. It places the new cells a site clear of their neighbours
-with every other cell locked, and routes only the nets of those cells. It holds the whole clock
-network (nets, buffers, clock gates and dummy loads) and resizes no register, so no clock net is
-rerouted. The router runs with the flow's own settings (routing layers, iteration limit, thread
-count), and the ECO fails on any marker left at its end. It counts the nets whose wire shapes
-changed and the cells that moved besides its own, extracts the result, and times hold again in
-a session of its own for each mode, as sign-off does: in the ECO's own session the two modes'
-constraints have been read over each other, and the trial read ``ctrl_reset`` at 7.7 ps there
-against 11.6 ps in a session of its own. While any corner in either mode is under 10 ps, it
-buffers the inputs that those sessions list and routes again, three rounds at most.
+The ECO (``flow/eco.tcl``) times the routed database on its extracted parasitics at SS, typical and
+FF, repairs slew, then hold in both modes to 11 ps. ``repair_design`` judges slew on its own wire
+estimate, so the ECO also splits each net of eight loads or more whose loads the extraction reads
+over 304 ps (5% under Liberty's 320 ps): those loads move to a new BUFx4 at their centre. On
+``route-16`` it split the scan enable net ``net4742``, whose far loads read up to 334 ps.
+``repair_timing`` can read an endpoint above the margin where the timer reads it under
+(``ctrl_reset`` at 11.0 against 7.7 ps in trial ``eco-trial-2``), so the ECO then buffers each
+register input that the timer still reads under the margin with a BUFx2, up to three. It places the
+new cells a site clear of their neighbours with every other cell locked, and routes only the nets
+of those cells. It holds the whole clock network (nets, buffers, clock gates and dummy loads) and
+resizes no register, so no clock net is rerouted. The router runs with the flow's own settings
+(routing layers, iteration limit, thread count), and the ECO fails on any marker left at its end.
+It counts the nets whose wire shapes changed and the cells that moved besides its own, extracts the
+result, and times hold again in a session of its own for each mode, as sign-off does: in the ECO's
+own session the two modes' constraints have been read over each other, and the trial read
+``ctrl_reset`` at 7.7 ps there against 11.6 ps in a session of its own. While any corner in either
+mode is under 10 ps, it buffers the inputs that those sessions list and routes again, three rounds
+at most.

@@ -52,18 +52,30 @@ Run                                 Stimulus                                    
 ``test=min_reset +seed=8``          Resets at their minimum length, alone and   Block decodes correctly after each
                                     together, from a random start, in each of
                                     20 cycles of a codebook transfer
-``test=saturated +seed=10``         Release 1.5 only: results one count inside  ``SATURATED`` set for each lane, I and
-                                    and outside each bound at SHIFT 0 to 4,     Q, both bounds; clear on exact bounds
-                                    partial sums past a bound, writes of 0 and  and partial sums; clear against event
-                                    1, events around a clear, a core reset      at offsets -4 to +4; ID version 2
+``test=saturated +seed=10``         Results one count inside and outside each   ``SATURATED`` set for each lane, I and
+                                    bound at SHIFT 0 to 4, partial sums past a  Q, both bounds; clear on exact bounds
+                                    bound, writes of 0 and 1, events around a   and partial sums; clear against event
+                                    clear, a core reset                         at offsets -4 to +4; ID version 2
+``test=start_settings +seed=11``    Strobe swept around the start of a control  The settings that each frame takes:
+                                    reset and around a CONTROL write that       a frame with the earlier settings up to
+                                    clears ENABLE; control reset, writes, a     the second low control edge and none
+                                    second strobe and TILES 0 while a restart   after, SHIFT from before the write,
+                                    waits; second strobe around the edge at     the strobe's copy for every restart
+                                    which a waiting restart begins
 ==================================  ==========================================  ==========================================
 
-Release 1.5's testbench is release 1.4's with ``eco/tb.patch`` and ``eco/model.patch`` applied
-(``make eco-sources``), and ``eco/design.json`` adds the run ``test=saturated``. In every run the
-model follows SATURATED cycle by cycle, and each STATUS read is checked in bit 10 too. The bit is
-not saturated at SHIFT 5 to 7: at 6 and 7 no accumulator can reach a bound, and at 5 only
-full-scale inputs can, which the stimulus does not make. Saturation under stalls is covered only
-by the random runs' STATUS reads.
+The testbench and the model are locked. Their changes since the lock are ``patches/tb.patch``
+and ``patches/model.patch``, which ``make sources`` applies to copies in ``build/src``, and
+``design.json`` lists the copies. In every run the model follows SATURATED cycle by cycle, and
+each STATUS read is checked in bit 10 too. The bit is not saturated at SHIFT 5 to 7: at 6 and 7
+no accumulator can reach a bound, and at 5 only full-scale inputs can, which the stimulus does
+not make. Saturation under stalls is covered only by the random runs' STATUS reads.
+
+The model adds one to FRAME_COUNT for every strobe that finds ``ENABLE`` set, while the interface
+counts frames started. A strobe that replaces a waiting restart starts no frame, so in its two
+second-strobe cases ``test=start_settings`` takes one off the model's count. A strobe that acts
+at the edge that accepts a frame's last sample is early in the specification and the RTL, but
+not in the model, and no run places one there.
 
 The row commits of ``test=meet`` hold the last sample of a one-tile frame, leave a restart
 pending, clear ``ENABLE``, and then place the commit's handshake from 3 cycles before to 6
@@ -111,12 +123,12 @@ Checker (bound into)             Property
 ``scripts/check_survivors.sh`` compiles the RTL files and bench files that ``design.json`` lists,
 with the checkers and the bind file, in Verilator, the simulator of the sign-off's bench. It then
 runs every bench run of ``design.json`` with its plusargs. A run passes only when it ends with
-``BENCH PASS``, reports no error and prints both checkers' counts with no failure and at least
-one checked event of each kind, so a checker that was never bound or never reached fails the
-run. The script exits non-zero on a failed compile, a missing file, a run that does not finish
-within 300 s or any failed run, and ends with ``check_survivors: PASS, 10 runs`` otherwise. You
-can give it an out folder and another RTL folder as arguments, for example to run it on an
-altered copy.
+``BENCH PASS``, reports no error and prints both checkers' counts with no failure and at least one
+checked event of each kind, so a checker that was never bound or never reached fails the run. The
+script exits non-zero on a failed compile, a missing file, a run that does not finish within 300 s
+or any failed run, and otherwise ends with ``check_survivors: PASS`` and the number of runs. You
+can give it an out folder and another RTL folder as arguments, for example to run it on an altered
+copy.
 
 The checkers are not part of the sign-off's bench, which compiles only the bench files of
 ``design.json``. They are not in the mutant runs either, which simulate a netlist, and they do
@@ -180,41 +192,34 @@ The sign-off command runs the bench in several ways:
 Results
 -------
 
-The runs below were made on the RTL as it stands, without the survivor assertions in it, and the
-present bench. The out folders are under ``build/``.
+The figures below are those of CI run ``ci-16`` (``make ci`` on a clean clone of commit 5d12f73,
+the present RTL and bench).
 
-=================================  ==========================  ===================================
-Check                              Run (out folder)            Result
-=================================  ==========================  ===================================
-bench                              ``survivors/b0``            pass, 10 of 10 runs, 4.4 s of
-                                                               simulation in all
-Coverage, lines                    ``survivors/m0``            653 of 653 (100%)
-Coverage, branches                 ``survivors/m0``            178 of 178 (100%)
-Mutants, all modules               ``survivors/m0``            29 of 30 caught, 1 set aside,
-                                                               survivor 10
-Mutants, control logic             ``survivors/m0``            19 of 20 caught, survivor 109
-``scripts/check_survivors.sh``     ``survivors/good``          pass, 10 runs, 78 s of wall time
-                                                               with the compile
-=================================  ==========================  ===================================
+=================================  ===================================
+Check                              Result
+=================================  ===================================
+bench                              pass, 12 of 12 runs (16 of 16 items)
+Coverage, lines                    680 of 680 (100%)
+Coverage, branches                 182 of 182 (100%)
+Mutants, all modules               29 of 30 caught, 1 set aside,
+                                   survivor 10
+Mutants, control logic             20 of 20 caught
+``scripts/check_survivors.sh``     pass, 12 runs
+``scripts/check_reset.sh``         pass
+``scripts/check_latency.sh``       pass, worst latency 19 cycles
+=================================  ===================================
 
-In ``survivors/good`` every run checked at least 1,920 lane results and 128 cycles of a taken
-commit, and ``test=meet`` checked 13,635 results and 138 such cycles.
-
-``scripts/check_reset.sh`` and ``scripts/check_latency.sh`` last passed in ``mutants/icarus``
-(worst latency 19 cycles), on the RTL with the two assertions still in it. ``lock``, ``design``
-and ``rtl`` last passed in ``mutants/c1`` on that RTL. ``gatesim``, ``equiv`` and
-``scripts/check_scan.sh`` were not run with this bench.
+``gatesim``, ``equiv`` and ``scripts/check_scan.sh`` run in ``make signoff`` (``route-16``).
 
 Surviving mutants
 -----------------
 
-Two mutants of the current draw survive, and one earlier survivor is now set aside by the
-command. None of them changes a port in any sequence that the specification allows, so no
-bench run can catch them. Each of the two has a survivor check instead, which checks in every
-RTL run of ``scripts/check_survivors.sh`` the condition that makes the mutant harmless. Note that
-the check does not catch the mutant itself. The draw simulates each mutant on the synthesized
-netlist, which is never compiled with the checkers, so both mutants still survive, as they did
-again in ``survivors/m0``.
+One mutant of the current draw survives, and earlier draws left two more. None of them changes a
+port in any sequence that the specification allows, so no bench run can catch them. The result
+store's and the codebook's have a survivor check instead, which checks in every RTL run of
+``scripts/check_survivors.sh`` the condition that makes the mutant harmless. Note that the check
+does not catch the mutant itself. The draw simulates each mutant on the synthesized netlist, which
+is never compiled with the checkers.
 
 **Result store entry clock (survivor 10).** The clock gate of entry 6 of buffer 1 (lane 0,
 transmitter 3) is stuck enabled, so the entry copies lane 0's result register in every cycle.
@@ -225,19 +230,21 @@ about 6 cycles after lane 1's first result, so the entry is always read before i
 overwritten. ``result_store_hold_check`` checks this ordering for the last transmitter of every
 lane.
 
-**Codebook take (survivor 109).** The mutant takes a codebook request in every cycle without a
-decoder read or a returning read, including repeated takes of a request that was already taken
-and cycles with no request. A repeated take of a read reads the same row and loads the same
-word. A repeated take of a commit writes the same staging register again, and records the
-refusal again from ``frame_active``. That would change the response only if ``frame_active``
-rose or fell between the first take and the end of the request. After the control side checks
-``frame_active``, the core takes the commit 3 cycles later. The only time the flag falls and
-rises again within that span is the three cycles between a frame's last sample and a pending
-restart, and a commit accepted there is already refused at its first take (see the sweep in
-``test=meet``). A row commit is also never followed by a new codebook access before the read
-path is empty. ``codebook_order_check`` checks both conditions. The margin is one cycle. A
-longer gap before a restart, or a shorter path from the control side to the core, would make
-the mutant visible to the sweep.
+**Codebook take (survivor 109 of release 1.5's draw).** The mutant takes a codebook request in
+every cycle without a decoder read or a returning read, including repeated takes of a request that
+was already taken and cycles with no request. A repeated take of a read reads the same row and
+loads the same word. A repeated take of a commit writes the same staging register again, and
+records the refusal again from ``frame_active``. That would change the response only if
+``frame_active`` rose or fell between the first take and the end of the request. After the control
+side checks ``frame_active``, the core takes the commit 3 cycles later. The only time the flag
+falls and rises again within that span is the three cycles between a frame's last sample and a
+pending restart, and a commit accepted there is already refused at its first take (see the sweep in
+``test=meet``). A row commit is also never followed by a new codebook access before the read path
+is empty. ``codebook_order_check`` checks both conditions. The margin is one cycle. A longer gap
+before a restart, or a shorter path from the control side to the core, would make the mutant
+visible to the sweep. The start waits one more edge only for a strobe that finds ``ENABLE`` set,
+and a commit accepted in the gap holds the write channel until its response, so no write can set
+``ENABLE`` before that edge. The current draw does not contain this mutant.
 
 **Corner-turn pairing clock (survivor 5 of the frozen RTL).** The pairing register of channel 3
 is loaded whenever the channel number at the writer's input is 3, valid or not, and also on odd
