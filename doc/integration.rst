@@ -207,20 +207,16 @@ Scan
 
 Full scan uses eight chains. Chains 0 to 6 hold the ``core_clk`` flip-flops, split by x into seven
 strips of equal count, and chain 7 holds every ``ctrl_clk`` flip-flop, so no chain mixes clocks.
-In ``route-2-eco`` the chains hold these flip-flops, reordered by clock leaf after the tree:
+In ``route-16`` (release 1.6) the chains hold these flip-flops, reordered by clock leaf after the
+tree:
 
-=======  ========  =============  =============
-Chain    Clock     Release 1.4    Release 1.5
-=======  ========  =============  =============
-0        core_clk  973            975
-1 and 2  core_clk  974 each       974 each
-3        core_clk  974            976
-4 to 6   core_clk  974 each       974 each
-7        ctrl_clk  452            453
-=======  ========  =============  =============
-
-Release 1.5 puts five spare flip-flops on chains 0, 3 and 7. Chain 7 then has an odd length, so
-its ``scan_out`` is inverted against release 1.4's for the same pattern.
+=======  ========  ===========
+Chain    Clock     Flip-flops
+=======  ========  ===========
+0 to 5   core_clk  985 each
+6        core_clk  986
+7        ctrl_clk  453
+=======  ========  ===========
 
 Shift runs both clocks at 250 MHz with ``scan_en`` high. ``scan_en`` has 1,000 ps of input delay
 against both clocks in shift and is held at 0 by case analysis in the functional mode. Each chain

@@ -1,11 +1,11 @@
 SATURATED status bit on release 1.4's spares
 ============================================
 
-Release 1.5 adds STATUS bit 10 (SATURATED) and reads version 2 in ID, as a change of the metal
-and via layers alone on the routed database of ``route-14``. The specification's release 1.5
-section gives the plan: the tapped nets, the spares, the moved clock pin, the scan insertions and
-the routing. ``eco/patch.tsv`` holds the connections, ``eco/patch.tcl`` makes them and
-``eco/route.sh`` routes the changed nets with every other net held. The sign-off configuration
+Release 1.5 adds STATUS bit 10 (SATURATED) and reads version 2 in ID, as a change of the metal and
+via layers alone on the routed database of ``route-14``. The specification's release 1.5 section at
+commit ec80c5a gives the plan: the tapped nets, the spares, the moved clock pin, the scan
+insertions and the routing. ``eco/patch.tsv`` holds the connections, ``eco/patch.tcl`` makes them
+and ``eco/route.sh`` routes the changed nets with every other net held. The sign-off configuration
 of the change is ``signoff/mimo_decoder_eco.toml``.
 
 Plan and review

@@ -3,18 +3,18 @@ mimo_decoder,bench_cycles_per_bin,16
 mimo_decoder,bench_cycles_per_bin_half_rate,16
 mimo_decoder,bench_power_from_ns,11474
 mimo_decoder,bench_power_to_ns,19483.8
-mimo_decoder,cell_area_um2,7069.8
+mimo_decoder,cell_area_um2,7139.24
 mimo_decoder,core_area_um2,29042.4
 mimo_decoder,die_area_um2,30576.5
 mimo_decoder,excepted_endpoints,0
 mimo_decoder,exceptions,1
-mimo_decoder,hold_slack_ns,0.01103
+mimo_decoder,hold_slack_ns,0.010913
 mimo_decoder,period_ns,0.90909
-mimo_decoder,power_mw,75.0379
-mimo_decoder,setup_slack_ns,0.035779
-mimo_decoder,synth_cells,48308
-mimo_decoder,timed_endpoints,40123
-mimo_decoder,wire_length_um,296052
+mimo_decoder,power_mw,75.2011
+mimo_decoder,setup_slack_ns,0.044543
+mimo_decoder,synth_cells,48680
+mimo_decoder,timed_endpoints,40496
+mimo_decoder,wire_length_um,291734
 mimo_decoder_eco,bench_cycles_per_bin,16
 mimo_decoder_eco,bench_cycles_per_bin_half_rate,16
 mimo_decoder_eco,bench_power_from_ns,11474

@@ -1,3 +1,4 @@
+# Release 1.5's configuration, which runs at commit ec80c5a (make signoff there)
 include = "signoff/mimo_decoder_eco.limits.toml"
 design = "eco/design.json"
 

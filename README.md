@@ -8,109 +8,89 @@ The inverse codebook sits in two 64x256 SRAMs that firmware loads over AXI4-Lite
 hardened flat on ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C. With `LANES = 2` one decoder serves two
 receive channels (eight virtual channels), and the SoC carries eight of them.
 
-<img src="doc/images/routed_eco.png" alt="Routed block, release 1.5" width="560">
+<img src="doc/images/routed.png" alt="Routed block, release 1.6" width="560">
 
-The picture shows the routed block of release 1.5 (run `route-15`, west on the left, supply nets
+The picture shows the routed block of release 1.6 (run `route-16`, west on the left, supply nets
 hidden). Cells are coloured by unit: lanes green, phasor rotator yellow, result store cyan,
-corner-turn writer and reader magenta, codebook dark green, control and frame control purple,
-and the unused spare cells blue. The 33 spares that release 1.5 uses and their new nets are red.
-Other logic is grey. The codebook SRAMs sit against the north edge and the corner-turn banks in
-two rows in the east, with the bank data registers in the channels between facing banks.
+corner-turn writer magenta and reader red, codebook dark green, control and frame control purple,
+and the spare cells blue. Other logic is grey. The codebook SRAMs sit against the north edge and
+the corner-turn banks in two rows in the east, with the bank data registers in the channels between
+facing banks.
 
-## Release 1.5: SATURATED status bit, metal-only
+## Release 1.6: frame start with the strobe's settings
 
-Release 1.5 is commit 96edc48, and release 1.4 (commit 77b9c8e) is the one before it. Release 1.5
-adds STATUS bit 10, SATURATED, which is set when a decoded result saturated in the final rounding
-(I or Q, either lane), and ID reads version 2. No port, no other register and no output's timing
-changes. The change is made on release 1.4's routed database with 33 of its spare cells and the
-metal and via layers M2 to M6 alone (the specification's release 1.5 section, `eco/`).
+Release 1.6 is commit e569587, signed off by run `route-16`, and release 1.5 (commit 96edc48) is the
+one before it. A frame strobe that finds
+`ENABLE` set now copies `SHIFT`, `TILES`, `PHASE_SEED` and `INDEX_SEED` in the cycle in which it
+acts, and the start or restart that it causes takes that copy, even if a write or a control reset
+changes the registers before the start begins. Before, the settings were read when the start
+began, one core edge later for an idle decoder and at the end of the bin in progress for a
+restart. A strobe that acts at the edge at which a waiting restart would begin delays it by one
+edge, so that the restart takes the new copy. The registers, the ports and ID version 2 are
+release 1.5's, whose SATURATED bit is now part of the RTL.
 
-Its run `route-15` is one uninterrupted `make signoff` of commit 96edc48 from a clean clone
-(build/ an empty link under /var/cache, HOME empty, 8 threads): 2 h 22 min, 23.6 GB peak, exit
-status 0. It rebuilt release 1.4 with the stage checksums of `route-14` (the same final database),
-ran release 1.4's checks (SIGNOFF PASS, 28 passed, and the project's 17 steps), applied the patch
-and ended with release 1.5's: `signoff run signoff/mimo_decoder_eco.toml --record` read SIGNOFF
-PASS (29 passed, lock not applicable in a clone), the project's 17 steps passed on the patched
-layout, and `signoff run --release` of the same configuration read SIGNOFF PASS (30 passed).
-`signoff lock` reads LOCK PASS, and `signoff/pending` is empty. The record is
-`runs/release_15.rst`; the figures are in `runs/signoff.csv`.
+The layout is a new run from the RTL on the frozen floorplan, with release 1.4's flow and the
+same limits. The bench run `start_settings` sweeps a strobe around a control reset and around a
+`CONTROL` write, and makes a control reset, writes and a second strobe while a restart waits. It
+fails on the previous frame control in every case and passes now (`runs/release_16.rst`).
 
-- Function: the RTL, model and testbench changes are patches in `eco/` that `make eco-sources`
-  applies to copies, so release 1.4's sources stay as they are. The testbench's new run
-  `saturated` sets the bit in each lane, for I and Q, at both bounds and five shifts, checks exact
-  bounds and partial sums, writes of 0 and 1, the clear against events from 4 cycles before to 4
-  after the cycle in which it acts, a core reset and ID version 2. Coverage is 100% of lines and
-  branches on the patched RTL.
-- Patch: `eco/patch.tsv` connects 33 spares (5 flip-flops, 28 gates) to 25 tapped nets of
-  release 1.4's netlist. One clock pin moves (`spare_g16_flop0`, to lane 0's result leaf, which
-  has no spare). Five flip-flops join scan chains 0, 3 and 7. The equivalence check against the
-  patched RTL's synthesis proves the patch.
-- Routing: 83 nets are routed, the patch's 74 and nine neighbours released where they blocked a
-  new wire, on M2 to M6. Every other net keeps its wiring, which the routing step checks.
+Its run `route-16` ran in a clean clone with build/ an empty link under /var/cache, HOME empty
+and 8 threads. `make final views` took the stages from synthesis to the final database at commit
+653c4cd in 1 h 20 min. The ECO stage then read a scan enable net at 334 ps of slew against
+Liberty's 320 ps, which its `repair_design` had not seen. The ECO now splits such nets
+(`flow/eco.tcl`), and the ECO and views stages ran again at commit 7146f0e (47 min, 23.5 GB
+peak), with the earlier stages' checksums unchanged. `make signoff-checks` then ran at commit
+e569587: `signoff run signoff/mimo_decoder.toml --record` read SIGNOFF PASS (28 passed, lock
+not applicable in a clone) and the project's 17 steps passed. `signoff lock` reads LOCK PASS, and
+`signoff/pending` is empty. The record is `runs/release_16.rst`, and the figures are in
+`runs/signoff.csv`. No single uninterrupted `make signoff` of the release commit was run.
 
-| Figure | `route-14`, release 1.4 | `route-15`, release 1.5 |
+| Figure | `route-15`, release 1.5 | `route-16`, release 1.6 |
 |---|---|---|
-| Cells added, removed, resized, moved | | 0, 0, 0, 0 (50,421 placed) |
-| Nets rerouted | | 83: the patch's 74 and 9 released |
-| Layers changed | | M2 to M6, V1 to V5 (M7, M8, M9 and V6 to V8 held by `[frozen]`) |
-| Setup at SS, func and shift | +35.8 ps, +2.20 ns | +1.0 ps (lane 0's flag), +2.20 ns |
-| Hold at SS, func and shift | +26.9, +26.9 ps | +26.4, +26.4 ps |
-| Hold at FF, func and shift (flow margin 10 ps) | +11.0, +11.0 ps | +11.0, +11.0 ps |
-| Clock-path pins over 60 ps, SS, TT, FF | 0, 0, 0 (worst 55.5 ps) | 0, 0, 0 (worst 55.5 ps) |
-| Skew among flip-flops at SS (aim 45.5 ps) | 31.9 ps (sign-off 25.1 ps) | 32.0 ps (sign-off 25.1 ps) |
-| Power on the sustained workload | 75.04 mW, clock network 4.03 mW | 75.04 mW, clock network 4.04 mW |
-| Static IR drop, port skew | 1.51%, 14.6 ps | 1.51%, 14.6 ps |
-| Signal wire | 296,052 um | 296,805 um |
-| `make signoff` | 1 h 51 min, 22.9 GB | 2 h 22 min, 23.6 GB (release 1.5's own stages 17 min) |
+| Setup at SS, func and shift | +1.0 ps, +2.20 ns | +44.5 ps, +2.20 ns |
+| Hold at SS, func and shift | +26.4, +26.4 ps | +31.5, +31.5 ps |
+| Hold at FF, func and shift (flow margin 10 ps) | +11.0, +11.0 ps | +11.3, +10.9 ps |
+| Worst clock-pin slew at TT | 32.6 ps | 41.1 ps |
+| Skew among flip-flops at SS, own script (sign-off) | 32.0 (25.1) ps | 32.3 (32.3) ps |
+| Worst clock-path pin, SS, TT, FF | 55.5, 48.8, 47.3 ps | 49.7, 41.1, 40.4 ps |
+| Port skew | 14.6 ps | 17.2 ps |
+| Power on the sustained workload, clock network | 75.04, 4.04 mW | 75.20, 4.09 mW |
+| Static IR drop | <= 3% per rail | 1.50% | yes |
+| Placed cells, cell area | 50,421, 7,070 um2 | 50,865, 7,139 um2 |
+| Signal wire | 296,805 um | 291,734 um |
+| Worst signal slew at SS | | 299.7 ps (limit 320 ps) |
 
-Lane 0's saturation flag takes its last gate from the compare that ends the lane's critical path,
-so setup at SS falls to +1.0 ps on that flag. The margin is thin but met, and the trials repeat
-exactly at 8 threads. A patch that moves the gate off the compare's slow net is named in
-`runs/release_15.rst` and was not tried.
+## Earlier releases
 
-## Release 1.4
-
-Release 1.4 is commit 77b9c8e, signed off by run `route-14`, one uninterrupted `make signoff`
-of that commit from a clean clone (1 h 51 min, 22.9 GB peak): SIGNOFF PASS (28 passed), `signoff
-run --release` PASS (29 passed), the project's 17 steps passed, LOCK PASS and nothing pending
-(`runs/route_13.rst`). It added to release 1.3 (commit 0474a9d, `route-12`):
-
-- Spare cells for changes of the metal and via layers alone: 42 groups of two scan flip-flops
-  and nine gates, 504 cells or 1.0% of the placed cells, tied low by a `TIELOx1` in each group,
-  FIRM from detailed placement on (`flow/spares.tcl`). Every standard cell lies within 20 um of
-  a group (17.9 um at most).
-- Hand-off views that are proven: the LEF and four Liberty views in `views/`, compared with each
-  build by `[[rebuilt]]`, with the block's flat timing (within 4.0 ps but the earliest clock to
-  output, up to 26 ps late at SS), with the GDS, and by a chip-level routing trial in which all
-  1,152 reserved M7 tracks cross the block straight (from commit 4d79e9e, whose views stage was
-  run again on `route-14`'s layout as `route-14-views`).
-
-Its power, 75.04 mW, is over the aim of under 75.0 mW, which release 1.3 met by 0.05 mW; up to
-0.063 mW of the rise is in the spare flip-flops' clock pins. Release 1.3 rebuilt the clock tree
-gated at the leaves (`runs/tree_diagnosis.rst`), release 1.2 (commit c698e86, `route-11`) was its
-first signed-off form (`runs/route_7.rst`), and release 1.1 is commit 60166b0 (`route-6`).
+Release 1.5 (commit 96edc48, run `route-15`) added the SATURATED bit as a change of the metal and
+via layers alone, on release 1.4's routed database with 33 of its spare cells. Its patch, routing
+scripts, configuration and views are kept in `eco/` and `signoff/mimo_decoder_eco.*`, and run at
+commit ec80c5a, where `make signoff` rebuilds release 1.4 and then release 1.5
+(`runs/release_15.rst`). Release 1.4 (commit 77b9c8e, `route-14`) added 504 spare cells and
+hand-off views proven against flat timing, the GDS and a chip-level routing trial
+(`runs/route_13.rst`). Release 1.3 (commit 0474a9d, `route-12`) rebuilt the clock tree gated at
+the leaves (`runs/tree_diagnosis.rst`), release 1.2 (commit c698e86, `route-11`) was its first
+signed-off form (`runs/route_7.rst`), and release 1.1 is commit 60166b0 (`route-6`).
 
 ## Targets
 
-Every figure below is release 1.5's, from `route-15` (`runs/release_15.rst`, `runs/signoff.csv`),
-made by commit 96edc48. Release 1.4's figures of `route-14` are in its table above and in
-`runs/route_13.rst`. Slack, drop and power are estimates where they rest on the
-typical-only SRAM models: the SRAM arcs are timed through a 10% derate, and the drop and power
-carry the specification's SRAM power on top of Liberty's (58.9 mW in the SRAMs, where the
-specification gives 28 mW).
+Every figure below is release 1.6's, from `route-16` (`runs/release_16.rst`, `runs/signoff.csv`).
+Slack, drop and power are estimates where they rest on the typical-only SRAM models: the SRAM
+arcs are timed through a 10% derate, and the drop and power carry the specification's SRAM power
+on top of Liberty's (58.9 mW in the SRAMs, where the specification gives 28 mW).
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
-| Setup at SS with OCV, func | slack >= 0 | +1.0 ps (lane 0's saturation flag), TNS 0 | yes |
+| Setup at SS with OCV, func | slack >= 0 | +44.5 ps (lane 1's result register), TNS 0 | yes |
 | Setup, shift | slack >= 0 | +2.20 ns at SS | yes |
-| Hold at SS | slack >= 0 | +26.4 ps func, +26.4 ps shift | yes |
-| Hold at FF | slack >= 0, 10 ps aimed at | +11.0 ps func, +11.0 ps shift | yes |
-| Clock-pin slew at TT | <= 60 ps | 32.6 ps | yes |
-| Clock-path transition, SDC | <= 60 ps at every corner | 55.5 ps at SS, 48.8 ps at TT, 47.3 ps at FF (every tree pin) | yes |
-| Port registers' clock within 5% of the period of the mean | 45.5 ps | 14.6 ps (sign-off's port skew) | yes |
+| Hold at SS | slack >= 0 | +31.5 ps func, +31.5 ps shift | yes |
+| Hold at FF | slack >= 0, 10 ps aimed at | +11.3 ps func, +10.9 ps shift | yes |
+| Clock-pin slew at TT | <= 60 ps | 41.1 ps | yes |
+| Clock-path transition, SDC | <= 60 ps at every corner | 49.7 ps at SS, 41.1 ps at TT, 40.4 ps at FF (every tree pin) | yes |
+| Port registers' clock within 5% of the period of the mean | 45.5 ps | 17.2 ps (sign-off's port skew) | yes |
 | Electrical (slew, capacitance, port buffers) | Liberty and SDC limits | pass | yes |
-| Static IR drop | <= 3% per rail | 1.51% | yes |
-| SLVT share | <= 25% of cells | 0.03% of 50,421 cells (`check_cells.tcl`) | yes |
+| Static IR drop | <= 3% per rail | 1.50% | yes |
+| SLVT share | <= 25% of cells | 0.05% of 50,865 cells (`check_cells.tcl`) | yes |
 | Decode latency | <= 28 cycles | 19 cycles (`check_latency.sh`, RTL assertion) | yes |
 | Codebook word to all lanes in one cycle, buffers only | structure | 1,024 paths, buffers and inverters only | yes |
 | Bit slices within 2 um of their slots after routing | 2 um | 0.000 um over 2,112 flops, held FIRM through repair | yes |
@@ -119,61 +99,67 @@ specification gives 28 mW).
 | Scan shift through every chain | all 8 chains | pass (`check_scan.sh`) | yes |
 | DRC, LVS, routing | clean | clean on the deck's 65 drawn windows, 0 router markers | yes |
 | Die area | 30,576 to 30,577 um2 | 30,576.5 um2 (221.184 x 138.24 um) | yes |
-| Placed cells | about 50,000 | 50,421 after the tree, repair and ECO, 504 spares among them, 33 of them in use | |
-| Utilization | 52% at the start | 54.8% after routing | |
-| Spare cells | about 1%, every cell within 20 um of a group | 1.0%, 17.9 um at most, 33 in use (`check_spares.tcl`) | yes |
-| Views against the block's own timing | within 5 ps, or the cause named | within 4.0 ps, the earliest clock to output named (`check_view_timing.tcl`) | yes |
+| Placed cells | about 50,000 | 50,865 after the tree, repair and ECO, 504 spares among them, none in use | |
+| Utilization | 52% at the start | 55.0% after routing | |
+| Spare cells | about 1%, every cell within 20 um of a group | 0.99%, 17.4 um at most, none in use (`check_spares.tcl`) | yes |
+| Views against the block's own timing | within 5 ps, or the cause named | within 3.4 ps, the earliest clock to output named (`check_view_timing.tcl`) | yes |
 
-Other figures of the same run: 75.04 mW on the sustained workload (clock network 4.04 mW),
-clock insertion 279 ps mean (core_clk) and 288 ps (ctrl_clk) at SS, skew among flip-flops 32.0
-ps, 296,805 um of signal wire, 923 hold buffers. Coverage of the patched RTL is 100% of lines and
-branches, and mutants are caught at 29 of 30 and 19 of 20. Release 1.5's LEF is release 1.4's,
-and its Liberty views agree with its flat timing within 4.0 ps but the earliest clock to output.
+Other figures of the same run: 75.20 mW on the sustained workload (clock network 4.09 mW),
+clock insertion 280 ps mean (core_clk) and 289 ps (ctrl_clk) at SS, skew among flip-flops 32.3
+ps, 291,734 um of signal wire, 1,073 hold buffers. Coverage of the RTL is 100% of lines and
+branches, and mutants are caught at 29 of 30 and 20 of 20. The LEF equals release 1.5's, and the
+Liberty views agree with the flat timing within 3.4 ps but the earliest clock to output (up to
+26.3 ps late at SS and 13.6 ps at FF).
 
 ## Status
 
-Closed: the specification and interface, the reference model and testbench (ten runs, and an
-eleventh for release 1.5), the RTL of every unit, the constraints for both modes, the flow to GDS
-with scan, bit slices, the clock tree gated at the leaves, spare cells, routing and the ECO stage,
-the power grid (`runs/ir_grid.rst`), the hand-off views with their read-back, their comparison
-with the block's own timing and with the GDS, and a chip-level routing trial. Release 1.4 is
-signed off by `route-14`. Release 1.5, the SATURATED bit as a metal-only change, is signed off by `route-15`: SIGNOFF PASS and `signoff run --release` PASS for its own configuration, with release 1.4 signed off again in the same run.
+Closed: the specification and interface, the reference model and testbench (twelve runs), the RTL
+of every unit, the constraints for both modes, the flow to GDS with scan, bit slices, the clock
+tree gated at the leaves, spare cells, routing and the ECO stage, the power grid
+(`runs/ir_grid.rst`), the hand-off views with their read-back, their comparison with the block's
+own timing and with the GDS, and a chip-level routing trial. Release 1.6 is signed off by
+`route-16` (SIGNOFF PASS and the project's 17 steps). CI runs release 1.6's sources and
+configuration: `make ci` on a clean clone of commit 5d12f73 (`ci-16`) passed 5 of 5 steps in
+18 min 36 s, while a layout run shared the machine.
 
 Open:
 
-- Setup at SS has +1.0 ps on lane 0's new saturation flag, where release 1.4 had +35.8 ps on its
-  worst path. A patch that takes the flag's last gate off the compare's slow net is named in
-  `runs/release_15.rst` and was not tried.
-- The routing of release 1.5 reroutes nine nets beside the patch's own 74. The router checks
-  corner spacing only between regular wires, so a spacing table stands in for it in the routing
-  session, and the nets that still blocked the patch were released. `eco/released_nets.txt`
-  lists them.
-- Release 1.5's testbench does not saturate at SHIFT 5 to 7 (no accumulator reaches a bound at 6
-  and 7, and the stimulus makes no full-scale inputs for 5), and checks saturation under stalls
-  only through the random runs' STATUS reads. With another mutant seed three mutants of release
-  1.4's logic survive, one of them the RESTART clear's edge detect.
-- The power aim is missed by 0.04 mW (75.04 mW against 75.0) in both releases. The spare
-  flip-flops' clock pins cost up to 0.063 mW.
+- The locked model disagrees with the specification in three corners that the review of release
+  1.6 found (DR33 to DR35 in `doc/design_review.rst`). It adds one to FRAME_COUNT for every strobe
+  that finds `ENABLE` set, where the interface counts frames started, so a strobe that replaces a
+  waiting restart counts in the model alone; the bench takes it off the model's count in its two
+  second-strobe cases. It does not take a strobe that acts at the edge accepting a frame's last
+  sample as early, and no run places one there. It reads FRAME_ACTIVE set for up to 3 cycles
+  between the last sample of a frame's final bin and a waiting restart, where the RTL reads it
+  clear, and the documents do not give the edge at which such a restart begins.
+- ID reads version 2 in release 1.5 and in release 1.6, so firmware cannot tell them apart,
+  although seeds written while a restart waits are used by release 1.5 and not by release 1.6.
+- `route-16` was not one uninterrupted `make signoff`. Its stages to the final database ran at
+  commit 653c4cd, its ECO and views at 7146f0e and its checks at e569587, with the stage
+  checksums unchanged between them.
+- The testbench does not saturate at SHIFT 5 to 7 (no accumulator reaches a bound at 6 and 7,
+  and the stimulus makes no full-scale inputs for 5), and checks saturation under stalls only
+  through the random runs' STATUS reads. With another mutant seed, release 1.5 left three
+  mutants alive, one of them the RESTART clear's edge detect; that seed was not run again.
+- The power aim is missed by 0.20 mW (75.20 mW against 75.0). The spare flip-flops' clock pins
+  cost up to 0.057 mW.
 - The Liberty views carry one clock-to-output arc for each output, so their earliest clock to
-  output is later than the block's by up to 26 ps at SS and 13 ps at FF. The integration notes
-  give it as hold margin. The views are written with `sta::clear_sta`, an internal OpenSTA
+  output is later than the block's by up to 26.3 ps at SS and 13.6 ps at FF. The integration
+  notes give it as hold margin. The views are written with `sta::clear_sta`, an internal OpenSTA
   command, to drop the drivers after their slews are noted.
 - No DRC has been run on the block's GDS merged into a top level, and no chip-level timing run
   has used the views.
-- Sign-off's deck runs on 65 of the die's 322 windows. The V1 scan of the ECO stages covers the
-  whole die; no other rule is checked outside those windows.
-- Both ECO stages route over the whole die however few the nets.
+- Sign-off's deck runs on 65 of the die's 322 windows. No rule is checked outside them.
+- The ECO stage routes over the whole die however few the nets (25 min for 4 nets in `route-16`).
 - The bit-slice flops are held FIRM through timing repair, so repair cannot resize them.
-- Two mutants survive in the main draw (a clock-gate enable of the result store and one term of
-  the codebook's take). `scripts/check_survivors.sh` checks the conditions that keep them
-  harmless in every bench run (`doc/test_plan.rst`).
+- One mutant survives in the main draw (a clock-gate enable of the result store).
+  `scripts/check_survivors.sh` checks the condition that keeps it harmless in every bench run,
+  and that of the codebook take, a survivor of an earlier draw (`doc/test_plan.rst`).
 
-Rebuild cost: `make signoff` of `route-15` took 2 h 22 min at 8 threads. Release 1.4 took 1 h 34
-min to its views (36 min in routing, 30 of them in detailed routing, and 39 min in its ECO).
-Release 1.4's checks (24 min) ran beside release 1.5's synthesis, patch, routing and views (17
-min, of which the routing step took 11 min), and release 1.5's checks took 24 min. The memory
-peak is 23.6 GB, in release 1.4's detailed routing, so two routing runs cannot share a 48 GB
-machine. Release 1.5's routing step needs 8.7 GB.
+Rebuild cost: in `route-16` the stages to the final database took 1 h 20 min at 8 threads (49
+min in detailed routing, 22.6 GB peak), the ECO and views 47 min (23.5 GB peak, in the ECO's
+detailed routing) and the checks 47 min, so `make signoff` takes about 2 h 55 min. Two routing
+runs cannot share a 48 GB machine.
 
 RTL freeze: the RTL was frozen at commit 525c7ac. The register arrays were recoded afterwards
 for the sign-off's RTL reader (`runs/rtl_arrays.rst`). The frozen outline comes from 6,611 um2 of
@@ -188,20 +174,14 @@ with the ASAP7 platform of the flow.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/mimo_decoder.toml --only lock,design,bench,coverage,mutants`, the reset, latency and survivor simulations, and `make ci-flow`; it ends with the count of steps that passed and failed |
+| `make ci` | the test command: `make sources`, then `signoff run signoff/mimo_decoder.toml --only lock,design,bench,coverage,mutants`, the reset, latency and survivor simulations on the same sources, and `make ci-flow`; it ends with the count of steps that passed and failed |
+| `make sources` | copies the locked `model/` and `tb/` into `build/src` and applies `patches/model.patch` and `patches/tb.patch`; `design.json` lists the copies |
 | `make ci-flow` | synthesis through global placement, the flow's constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | the flow through detailed placement, with a timing report |
-| `make eco` | release 1.5 from release 1.4's final database: the post-route ECO of release 1.4 if it has not run (`6_eco.odb`, which repairs hold while it is under the flow's `HOLD_SLACK_MARGIN` at any corner, three rounds at most), then `make eco-synth`, `make eco-layout` and `make eco-views` |
-| `make eco-sources` | copies `rtl/`, `model/` and `tb/` into `build/eco/src` and applies `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch` |
-| `make eco-synth` | synthesizes the patched RTL (`eco/config.mk`) for the equivalence check of release 1.5 |
-| `make eco-layout` | `eco/patch.tcl` makes the connections of `eco/patch.tsv` on release 1.4's database, `eco/route.sh` routes the changed nets alone and checks that no other net's wiring changed, and `eco/finish.tcl` checks the V1 cuts and writes the netlist and SPEF, all in `build/eco/flow/results/asap7/mimo_decoder/base` |
-| `make eco-views`, `make eco-views-update` | release 1.5's views in `build/eco/views`, read back, and the copy of its four Liberty views into `eco/views` |
-| `make eco-signoff-checks` | `make signoff-checks` for release 1.5: `signoff/mimo_decoder_eco.toml`, the patched sources, the patched layout and its views, and the spares in use |
-| `make eco-picture` | the layout picture of release 1.5 with the spares in use and their nets marked, `doc/images/routed_eco.png` |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty for both modes at SS and FF, netlist, SPEF, SDC, bit-slice script), read back by `scripts/check_views.tcl` |
 | `make views-update` | copies the LEF and the four Liberty views from `build/views` into `views/`, which the sign-off compares with the next build |
-| `make signoff` | every stage of release 1.4 from a clean build to GDS, the ECO and the views, then `make signoff-checks` beside `make eco`, then `make eco-signoff-checks`. It ends with release 1.5's verdict |
-| `make signoff-checks` | `signoff run --record` and the project's own checks on the database that the stages left, the clock slew at every clock pin at SS, typical and FF, the spare cells, the views against flat timing and against the GDS, and the chip-level routing trial among them |
+| `make signoff` | every stage from a clean build to GDS, the ECO and the views, then `make signoff-checks`; it fails if any step failed |
+| `make signoff-checks` | `make sources`, `signoff run --record` and the project's own checks on the database that the stages left, the clock slew at every clock pin at SS, typical and FF, the spare cells, the views against flat timing and against the GDS, and the chip-level routing trial among them |
 | `make picture` | the layout picture of the final database, `doc/images/routed.png`, drawn by `scripts/layout_picture.tcl` from `ODB` into `IMAGE` (without a display it needs `QT_QPA_PLATFORM=offscreen`) |
 | `scripts/check_spares.tcl` | the spare cells of `ODB` against `spares.tsv` beside it (`SPARES` replaces it): cell, place, orientation and FIRM status unchanged since detailed placement, `dont_touch` on the gates, inputs tied low, flip-flops on a clock net, outputs open, none on a scan chain, every standard cell within 20 um of a group. The spares listed in `USED_SPARES` must instead have no input tied and no output open, and their flip-flops must be on the chains. It reports the spares' share of the cells and their leakage at TT. Run it through the flow's Makefile |
 | `scripts/check_view_timing.tcl` | the Liberty views in `VIEWS_DIR` (`build/views` unless set) against flat timing of `NETLIST` and `SPEF` (the flow's `6_eco.v` and `6_eco.spef` unless set), in both modes at SS and FF, each corner in its own session, with the mode's SDC on the view's ports. It prints every port's setup and hold slack and clock to output by port group, and fails on a difference over 5 ps that it does not list with its cause, on a missing port, arc or file, or on a table it cannot read. Run it through the flow's Makefile |
@@ -227,14 +207,15 @@ command line. `SPEF` is the database's name with `.spef` unless you set it.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, and the SRAM and clock-gate wrappers |
-| `model/` | the bit-exact reference model and the model of the 64x256 SRAM |
-| `tb/` | the self-checking testbench |
-| `tests/` | the project's own simulations (reset, latency, scan) |
+| `model/` | the bit-exact reference model (locked) and the model of the 64x256 SRAM |
+| `tb/` | the self-checking testbench (locked) |
+| `patches/` | the changes to the locked model and testbench since the lock (ID version 2, the runs `saturated` and `start_settings`) |
+| `tests/` | the project's own simulations (reset, latency, scan, survivor checks) |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | the ORFS configuration and the Tcl hooks (floorplan, power grid, M7 reservation, scan, bit slices, spare cells, hand-off views) |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | the locked limits of both releases, their sign-off configurations and the pending list |
+| `signoff/` | the locked limits, the sign-off configuration `mimo_decoder.toml`, release 1.5's configuration and locked limits (`mimo_decoder_eco.*`), and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the table of runs and their records |
 | `views/` | the LEF abstract and the four Liberty views of the released layout, written by `flow/views.tcl` (`make views`, `make views-update`) |
-| `eco/` | release 1.5: the RTL, model and testbench patches, the connections on release 1.4's spares, the scripts that make and route them, its flow settings, design file and Liberty views |
+| `eco/` | release 1.5's metal-only change on release 1.4's spares: its RTL patch, the connections, the scripts that make and route them, its flow settings, design file and Liberty views. No target builds them, and they run at commit ec80c5a (`make signoff` there rebuilds release 1.4 and then release 1.5) |
