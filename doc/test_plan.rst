@@ -141,15 +141,15 @@ Each check was seen to fail on an altered copy of its unit, run with
 ===================================  ==================================  ==========================
 Copy (out folder)                    First failing line                  Runs failed
 ===================================  ==================================  ==========================
-Result store that reads one entry    ``result_store: lane 0 gave a       10 of 10
+Result store that reads one entry    "result_store: lane 0 gave a        10 of 10
 in four cycles (``bad_store_run``)   result before entry 6 of the other
-                                     buffer was read``
-Codebook that never records the      ``codebook: the frame state         1 of 10 (``test=meet``)
+                                     buffer was read"
+Codebook that never records the      "codebook: the frame state          1 of 10 (``test=meet``)
 refusal (``bad_refusal_run``)        changed while a taken commit was
-                                     waiting for its response``
-Codebook whose read never retires    ``codebook: a codebook access       5 of 10
+                                     waiting for its response"
+Codebook whose read never retires    "codebook: a codebook access        5 of 10
 (``bad_read_run``)                   began while the previous one was
-                                     still in progress``
+                                     still in progress"
 ===================================  ==================================  ==========================
 
 The row check of ``test=meet`` failed on a copy whose core writes a refused row.
@@ -157,19 +157,19 @@ The row check of ``test=meet`` failed on a copy whose core writes a refused row.
 Project simulations
 -------------------
 
-=============================  =================================================================
-Script                         What it does
-=============================  =================================================================
-``scripts/check_reset.sh``     Four-state Icarus run from an unknown state. Both resets are held
-                               for 8 core cycles, and no control output may be unknown in the 64
-                               cycles after release.
-``scripts/check_latency.sh``   Two tiles at full rate in Icarus, measuring the decode latency
-                               against the bound of 28 cycles.
-``scripts/check_scan.sh``      Shift through every scan chain of the final database's netlist
-                               with the kit's cell models.
-``scripts/check_survivors.sh`` Every bench run on the RTL in Verilator, with the survivor
-                               checks bound in.
-=============================  =================================================================
+===============================  =================================================================
+Script                           What it does
+===============================  =================================================================
+``scripts/check_reset.sh``       Four-state Icarus run from an unknown state. Both resets are held
+                                 for 8 core cycles, and no control output may be unknown in the 64
+                                 cycles after release.
+``scripts/check_latency.sh``     Two tiles at full rate in Icarus, measuring the decode latency
+                                 against the bound of 28 cycles.
+``scripts/check_scan.sh``        Shift through every scan chain of the final database's netlist
+                                 with the kit's cell models.
+``scripts/check_survivors.sh``   Every bench run on the RTL in Verilator, with the survivor
+                                 checks bound in.
+===============================  =================================================================
 
 ``make ci`` runs all but the scan shift, and ``make signoff`` runs all four.
 

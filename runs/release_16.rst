@@ -119,10 +119,19 @@ Power, clock network                           75.04, 4.04 mW          75.20, 4.
 Static IR drop                                 1.51%                   1.50%
 Signal wire                                    296,805 um              291,734 um
 Bit slices, worst distance                     0.000 um                0.000 um
-Views against flat timing, but the earliest    4.0 ps                  3.4 ps
-clock to output
+Views against flat timing, unlisted arcs       4.0 ps                  3.4 ps
 =============================================  ======================  ======================
 
 The power aim of under 75.0 mW is missed by 0.20 mW. The copy adds 75 flip-flops behind one clock
 gate, and the new placement shifts the rest. No uninterrupted ``make signoff`` of the release
-commit was run, and ``signoff run --release`` was not run.
+commit was run, and ``signoff run --release`` of the same configuration, run after the checks, read
+SIGNOFF PASS (29 passed, the record compared).
+
+CI
+--
+
+``make ci`` now runs on the delivered release's sources: ``make sources`` applies the model and
+testbench patches, and the sign-off configuration, the reset, latency and survivor simulations
+and the early flow all read release 1.6's RTL. On clean clones with an empty HOME, ``ci-16``
+(commit 5d12f73) passed 5 of 5 steps in 18 min 36 s and ``ci-17`` (commit ca240fc) in 20 min
+19 s, each while a layout or sign-off run shared the machine.

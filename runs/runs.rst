@@ -78,6 +78,7 @@ route-15             ECO, sign-off     2       50,421  +1.0       0         +11.
 dev-16               detailed route    2       49,547  +53.8                                      stopped for DR29, placement only
 route-16             GDS, sign-off     2       50,865  +44.5      0         +10.9  0         0    7,139 (cells), 55.0%, PASS
 ci-16                CI                                                                           5 of 5 steps, 18 min 36 s
+ci-17                CI                                                                           5 of 5 steps, 20 min 19 s
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -110,4 +111,4 @@ Records:
 * :doc:`release_15`: the SATURATED status bit on release 1.4's spares, its plan, review, layout
   trials and clean run (``eco-1`` to ``eco-5``, ``route-15``).
 * :doc:`release_16`: the frame start with the strobe's settings, its review, the new layout and
-  the ECO's slew split (``dev-16``, ``route-16``, ``ci-16``).
+  the ECO's slew split (``dev-16``, ``route-16``, ``ci-16``, ``ci-17``).

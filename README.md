@@ -41,7 +41,8 @@ Liberty's 320 ps, which its `repair_design` had not seen. The ECO now splits suc
 (`flow/eco.tcl`), and the ECO and views stages ran again at commit 7146f0e (47 min, 23.5 GB
 peak), with the earlier stages' checksums unchanged. `make signoff-checks` then ran at commit
 e569587: `signoff run signoff/mimo_decoder.toml --record` read SIGNOFF PASS (28 passed, lock
-not applicable in a clone) and the project's 17 steps passed. `signoff lock` reads LOCK PASS, and
+not applicable in a clone) and the project's 17 steps passed. `signoff run --release` of the same
+configuration then read SIGNOFF PASS (29 passed). `signoff lock` reads LOCK PASS, and
 `signoff/pending` is empty. The record is `runs/release_16.rst`, and the figures are in
 `runs/signoff.csv`. No single uninterrupted `make signoff` of the release commit was run.
 
@@ -119,8 +120,8 @@ tree gated at the leaves, spare cells, routing and the ECO stage, the power grid
 (`runs/ir_grid.rst`), the hand-off views with their read-back, their comparison with the block's
 own timing and with the GDS, and a chip-level routing trial. Release 1.6 is signed off by
 `route-16` (SIGNOFF PASS and the project's 17 steps). CI runs release 1.6's sources and
-configuration: `make ci` on a clean clone of commit 5d12f73 (`ci-16`) passed 5 of 5 steps in
-18 min 36 s, while a layout run shared the machine.
+configuration: `make ci` on a clean clone of commit ca240fc (`ci-17`) passed 5 of 5 steps in
+20 min 19 s, while a sign-off run shared the machine.
 
 Open:
 
