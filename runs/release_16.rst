@@ -135,3 +135,7 @@ testbench patches, and the sign-off configuration, the reset, latency and surviv
 and the early flow all read release 1.6's RTL. On clean clones with an empty HOME, ``ci-16``
 (commit 5d12f73) passed 5 of 5 steps in 18 min 36 s and ``ci-17`` (commit ca240fc) in 20 min
 19 s, each while a layout or sign-off run shared the machine.
+
+A testbench patch with one context line altered, so that a hunk no longer applies, stopped
+``make ci`` at ``make sources`` on a copy of ``ci-17``'s clone (``Hunk #1 FAILED at 10``, make
+error 1).
