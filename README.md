@@ -153,6 +153,8 @@ Open:
 - Sign-off's deck runs on 65 of the die's 322 windows. No rule is checked outside them.
 - The ECO stage routes over the whole die however few the nets (25 min for 4 nets in `route-16`).
 - The bit-slice flops are held FIRM through timing repair, so repair cannot resize them.
+- `rounding_saturates` in `rtl/mac_lane.sv` repeats the arithmetic of `round_accumulator`, as
+  release 1.5's additive patch wrote it. Merging them changes the RTL and needs a new layout.
 - One mutant survives in the main draw (a clock-gate enable of the result store).
   `scripts/check_survivors.sh` checks the condition that keeps it harmless in every bench run,
   and that of the codebook take, a survivor of an earlier draw (`doc/test_plan.rst`).
