@@ -179,9 +179,7 @@ DR34   A strobe that acts at the edge that       Minor     None, the model is lo
 DR35   Between the last sample of a frame's      Minor     None in this release                      Not covered. Open
        final bin and a waiting restart,
        FRAME_ACTIVE reads 0 for up to 3 cycles
-       where the model reads 1, and the
-       documents give no edge at which such a
-       restart begins
+       where the model reads 1
 DR36   Wording: an early strobe was defined by   Minor     Both sentences use the edge at which the  Documents only
        when it arrives, the next sentence by               strobe acts
        when it acts

@@ -234,13 +234,16 @@ bin whose first sample is accepted at that next edge still belongs to the curren
 A strobe that acts before the current frame has accepted its last bin is an early strobe. A strobe
 that acts at the edge that accepts the frame's last sample is early too. The decoder finishes the
 bin in progress (a bin is in progress once its first sample has been accepted, counting the edge
-after the strobe) and then restarts with the strobe's copy. With no bin in progress the restart
-begins at once. A strobe that acts at the edge at which a restart would begin delays it by one
-edge, and the restart takes that strobe's copy. The incomplete tile is discarded without output:
-its bins are still decoded and written, but the writer starts the new frame's tile 0 in the same
-half when the first-of-frame mark reaches it. The sticky bit ``RESTART`` is set and
-``RESTART_COUNT`` counts the event. Tiles that were already complete are delivered as usual, before
-the new frame's first tile. A tile that the bin in progress completes is delivered too.
+after the strobe) and then restarts with the strobe's copy. The restart begins ``5 - L`` edges
+after the edge that accepts the bin's last sample, when the bin's empty slots have passed. With no
+bin in progress the restart begins 1 to 5 edges after the strobe acts, once a codebook read into
+the read register has landed, so whether a strobe in those edges finds it begun is free. A strobe
+that acts at the edge at which a restart would begin delays it by one edge, and the restart takes
+that strobe's copy. The incomplete tile is discarded without output: its bins are still decoded and
+written, but the writer starts the new frame's tile 0 in the same half when the first-of-frame mark
+reaches it. The sticky bit ``RESTART`` is set and ``RESTART_COUNT`` counts the event. Tiles that
+were already complete are delivered as usual, before the new frame's first tile. A tile that the
+bin in progress completes is delivered too.
 
 Clearing ``ENABLE`` lets the current frame finish with its copied settings, and no new frame
 starts. So does a reset of the control domain alone. A restart that a strobe has already asked for

@@ -42,8 +42,8 @@ Run                                 Stimulus                                    
 ``test=codebook +seed=5``           Whole codebook read back, byte strobes,     Staging register, refusals, registers,
                                     writes during a frame, every register,      sticky bits, clear against event in
                                     unmapped addresses, clears of sticky bits   each cycle
-``test=meet +seed=9``               Strobe in each edge after a bin's last      Restart at once or after the bin, one
-                                    sample, codebook writes and reads at once,  codebook transfer at a time, row
+``test=meet +seed=9``               Strobe in each edge after a bin's last      Restart before the next bin or after it,
+                                    sample, codebook writes and reads at once,  one codebook transfer at a time, row
                                     row commits around a frame's end            written exactly when OKAY
 ``test=core_reset +seed=6``         Core reset in mid-bin, during codebook      Pipelines emptied, SLVERR on refused
                                     transfers, and the first cycle after it     commits, access right after the reset

@@ -132,7 +132,7 @@ Open:
   second-strobe cases. It does not take a strobe that acts at the edge accepting a frame's last
   sample as early, and no run places one there. It reads FRAME_ACTIVE set for up to 3 cycles
   between the last sample of a frame's final bin and a waiting restart, where the RTL reads it
-  clear, and the documents do not give the edge at which such a restart begins.
+  clear.
 - ID reads version 2 in release 1.5 and in release 1.6, so firmware cannot tell them apart,
   although seeds written while a restart waits are used by release 1.5 and not by release 1.6.
 - `route-16` was not one uninterrupted `make signoff`. Its stages to the final database ran at
