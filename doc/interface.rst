@@ -118,11 +118,13 @@ Bit    Name           Access  Meaning
 10     SATURATED      W1C     a decoded result saturated in the final rounding (release 1.5)
 =====  =============  ======  ==================================================================
 
-A read returns the fields as they stand at the edge that takes it (``s_axil_arready`` high).
-STATUS bits 0, 1, 8 and 9, RESTART_COUNT and FRAME_COUNT show an event in every read taken 6 or
-more core cycles after it. The event is the edge at which a strobe acts or a sample is accepted,
-for a restart that waits the edge that accepts the last sample of the bin in progress, and for
-CORE_RESET the first edge that samples ``core_rst_n`` low or high.
+A read returns the fields as they stand at the edge that takes it (``s_axil_arready`` high). STATUS
+bits 0, 1, 8 and 9, RESTART_COUNT and FRAME_COUNT show an event in every read taken 6 or more core
+cycles after it. The event is the edge at which a strobe acts or a sample is accepted, and for
+CORE_RESET the first edge that samples ``core_rst_n`` low or high. An early strobe sets RESTART and
+counts in RESTART_COUNT at the edge at which it acts, also when its restart waits for the bin in
+progress. For FRAME_ACTIVE and FRAME_COUNT the event of such a restart is the edge that accepts the
+bin's last sample.
 
 The sticky bits, RESTART_COUNT and FRAME_COUNT live in the core domain and clear on a core reset.
 A write of 1 clears a sticky bit at the first core edge after the edge that takes the write

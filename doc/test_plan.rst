@@ -33,20 +33,26 @@ Run                                 Stimulus                                    
 ``test=workload``                   Four tiles at full rate, sink always ready  16 cycles per bin, ready within 18
                                                                                 cycles of the strobe, power window
 ``test=half_rate``                  Four tiles, sink ready every second cycle   16 cycles per bin
-``test=stalls +seed=2``             Random gaps on both streams, stalled        Output and responses under stalls
-                                    AXI4-Lite responses
-``test=backpressure +seed=3``       Sink stopped for 2,500 to 4,000 cycles      Input held at a tile boundary, no loss
+``test=stalls +seed=2``             Random gaps on both streams, stalled        Output and responses under stalls, no
+                                    AXI4-Lite responses, a second request on    request taken before the response ahead
+                                    the channel while each response is held     of it, data of both reads
+``test=backpressure +seed=3``       Sink stopped for 2,500 to 4,000 cycles,     Input held at a tile boundary, no loss,
+                                    then 16 one-tile frames with the sink       ``m_axis_tuser`` on a first word that
+                                    stopped across each frame boundary          waits in each entry of the buffer
 ``test=frames +seed=4``             Back-to-back frames, early strobes in a     Restart rules, ``RESTART``,
-                                    bin and at a bin boundary, empty frame,     ``RESTART_COUNT``, ``FRAME_COUNT``
-                                    strobe with ``ENABLE`` clear
+                                    bin and at a bin boundary, empty frame,     ``RESTART_COUNT``, ``FRAME_COUNT``,
+                                    strobe with ``ENABLE`` clear, strobes at    ``RESTART`` clear against a strobe in
+                                    -3 to +5 cycles from a clear of RESTART     each cycle
 ``test=codebook +seed=5``           Whole codebook read back, byte strobes,     Staging register, refusals, registers,
                                     writes during a frame, every register,      sticky bits, clear against event in
-                                    unmapped addresses, clears of sticky bits   each cycle
+                                    unmapped addresses, clears of sticky bits   each cycle, exact to the edge
 ``test=meet +seed=9``               Strobe in each edge after a bin's last      Restart before the next bin or after it,
                                     sample, codebook writes and reads at once,  one codebook transfer at a time, row
                                     row commits around a frame's end            written exactly when OKAY
 ``test=core_reset +seed=6``         Core reset in mid-bin, during codebook      Pipelines emptied, SLVERR on refused
-                                    transfers, and the first cycle after it     commits, access right after the reset
+                                    transfers, and the first cycle after it,    commits, access right after the reset,
+                                    codebook read cut by a minimum reset and    cut read answered once and never for
+                                    a second read from the next cycle           the next read
 ``test=ctrl_reset +seed=7``         Control reset in each cycle of a commit,    Row written whole or not at all, frame
                                     first access after it                       finishes with its settings
 ``test=min_reset +seed=8``          Resets at their minimum length, alone and   Block decodes correctly after each
@@ -76,6 +82,19 @@ counts frames started. A strobe that replaces a waiting restart starts no frame,
 second-strobe cases ``test=start_settings`` takes one off the model's count. A strobe that acts
 at the edge that accepts a frame's last sample is early in the specification and the RTL, but
 not in the model, and no run places one there.
+
+The sweeps that the other mutant draws called for have these limits:
+
+* The ``RESTART`` clear sweep of ``test=frames`` uses only strobes that restart at once. A strobe
+  whose restart waits for the bin in progress is not placed around a clear.
+* With ``L = 2`` the ``TLAST_ERROR`` sweep of ``test=codebook`` reaches only odd offsets from
+  the edge that takes the write, so an event at that edge is never placed. The run requires
+  offsets -1 and +1.
+* The first-word sweep of ``test=backpressure`` puts a first word in each buffer entry only
+  because the reader holds 15 entries behind its output register and a tile of 512 words moves
+  the write place on by 2. The specification gives 16 words in all.
+* The cut codebook read of ``test=core_reset`` shows a stale request only when the next read
+  arrives within a few cycles of the reset's end, which the run does at 12 offsets.
 
 The row commits of ``test=meet`` hold the last sample of a one-tile frame, leave a restart
 pending, clear ``ENABLE``, and then place the commit's handshake from 3 cycles before to 6
@@ -214,8 +233,9 @@ Mutants, control logic             20 of 20 caught
 Surviving mutants
 -----------------
 
-One mutant of the current draw survives, and earlier draws left two more. None of them changes a
-port in any sequence that the specification allows, so no bench run can catch them. The result
+One mutant of the current draw survives, the draw of seed 3 leaves one more, and earlier draws
+left two. None of them changes a port in any sequence that the specification allows, so no bench
+run can catch them. The result
 store's and the codebook's have a survivor check instead, which checks in every RTL run of
 ``scripts/check_survivors.sh`` the condition that makes the mutant harmless. Note that the check
 does not catch the mutant itself. The draw simulates each mutant on the synthesized netlist, which
@@ -229,6 +249,14 @@ so that result comes at least 15 cycles after lane 1's first result. The writer 
 about 6 cycles after lane 1's first result, so the entry is always read before it is
 overwritten. ``result_store_hold_check`` checks this ordering for the last transmitter of every
 lane.
+
+**Result store entry clock, inverted (survivor 0 of the seed 3 draw).** The clock gate of entry 1
+of buffer 1 (lane 1, transmitter 0) runs on the inverted core clock. Its latch is open while the
+clock is high, so at the falling edge it passes the enable meant for the next rising edge, and the
+entry takes lane 1's result register half a cycle early. That register has held its value since
+the last rising edge, so the entry takes the same value. The entry's valid bit is on the free
+clock and is still set at the rising edge, and the writer reads the entry only after it. The
+entry is written again two bins later, long after that read.
 
 **Codebook take (survivor 109 of release 1.5's draw).** The mutant takes a codebook request in
 every cycle without a decoder read or a returning read, including repeated takes of a request that
@@ -252,6 +280,28 @@ bins. An odd bin's word is written to the bank in the cycle it arrives, from the
 that was there before, and the next even bin loads the register again before it is used. The
 command now sets this mutant aside (mutant 4 of the current draw), because it changes only the
 SRAM's data pins while no write is made.
+
+Other draws
+~~~~~~~~~~~
+
+``signoff run --seed N`` draws other mutants. The draws of seeds 1 to 3 were run on release
+1.6's RTL with the bench before and after the checks of the limits above were added:
+
+======  ========================  ========================  ===================================
+Seed    Bench of c59361f          Bench of dbaeaa9          Survivors caught by the new checks
+======  ========================  ========================  ===================================
+1       29 of 30, 19 of 20        30 of 30, 20 of 20        14 (``RESTART`` clear edge), 97
+                                                            (read taken behind a held response)
+2       28 of 30, 19 of 20        30 of 30, 20 of 20        14, 29 (``m_axis_tuser`` of buffer
+                                                            entry 0), 95 (codebook read request
+                                                            kept through a core reset)
+3       28 of 30, 20 of 20        29 of 30, 20 of 20        4 (``TLAST_ERROR`` clear edge)
+======  ========================  ========================  ===================================
+
+On the mutated RTL the new checks fail with, for example, "strobe acting 1 cycles after the
+clear was taken left RESTART 0" (14), "read of 000c taken while the previous read's response was
+still waiting" (97), "frame 7 tile 0 word 0 ... user 0" (29), "read of 1c54: expected 80007fff,
+seen ffffffff" (95) and "event 1 cycles after the clear was taken left TLAST_ERROR 0" (4).
 
 A formal proof of these arguments was not attempted. Each needs the whole of the frame control,
 the lanes and both sides of the codebook handshake, which is beyond what the prover can model

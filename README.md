@@ -140,8 +140,9 @@ Open:
   checksums unchanged between them.
 - The testbench does not saturate at SHIFT 5 to 7 (no accumulator reaches a bound at 6 and 7,
   and the stimulus makes no full-scale inputs for 5), and checks saturation under stalls only
-  through the random runs' STATUS reads. With another mutant seed, release 1.5 left three
-  mutants alive, one of them the RESTART clear's edge detect; that seed was not run again.
+  through the random runs' STATUS reads. The sweeps added for the other mutant draws leave out
+  a RESTART clear against a strobe whose restart waits, and at `L = 2` a TLAST_ERROR event at
+  the very edge that takes the clear (`doc/test_plan.rst`).
 - The power aim is missed by 0.20 mW (75.20 mW against 75.0). The spare flip-flops' clock pins
   cost up to 0.057 mW.
 - The Liberty views carry one clock-to-output arc for each output, so their earliest clock to
@@ -155,9 +156,11 @@ Open:
 - The bit-slice flops are held FIRM through timing repair, so repair cannot resize them.
 - `rounding_saturates` in `rtl/mac_lane.sv` repeats the arithmetic of `round_accumulator`, as
   release 1.5's additive patch wrote it. Merging them changes the RTL and needs a new layout.
-- One mutant survives in the main draw (a clock-gate enable of the result store).
-  `scripts/check_survivors.sh` checks the condition that keeps it harmless in every bench run,
-  and that of the codebook take, a survivor of an earlier draw (`doc/test_plan.rst`).
+- One mutant survives in the main draw (a clock-gate enable of the result store), and one in the
+  draw of seed 3 (a result-store entry gate on the inverted clock). Neither changes a port in a
+  sequence that the specification allows. `scripts/check_survivors.sh` checks the condition
+  that keeps the first harmless in every bench run, and that of the codebook take, a survivor of
+  an earlier draw (`doc/test_plan.rst`).
 
 Rebuild cost: in `route-16` the stages to the final database took 1 h 20 min at 8 threads (49
 min in detailed routing, 22.6 GB peak), the ECO and views 47 min (23.5 GB peak, in the ECO's
@@ -212,7 +215,7 @@ command line. `SPEF` is the database's name with `.spef` unless you set it.
 | `rtl/` | the RTL, one module per file, and the SRAM and clock-gate wrappers |
 | `model/` | the bit-exact reference model (locked) and the model of the 64x256 SRAM |
 | `tb/` | the self-checking testbench (locked) |
-| `patches/` | the changes to the locked model and testbench since the lock (ID version 2, the runs `saturated` and `start_settings`) |
+| `patches/` | the changes to the locked model and testbench since the lock (ID version 2, the runs `saturated` and `start_settings`, and the checks in five runs that catch the mutants of the draws of seeds 1 to 3) |
 | `tests/` | the project's own simulations (reset, latency, scan, survivor checks) |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | the ORFS configuration and the Tcl hooks (floorplan, power grid, M7 reservation, scan, bit slices, spare cells, hand-off views) |
