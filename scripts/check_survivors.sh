@@ -38,12 +38,13 @@ for file in $rtl_files; do
   [ -f "$file" ] || { echo "check_survivors: FAIL, $file is missing"; exit 1; }
 done
 
-# Compile the bench with the checks bound in
+# Compile the bench with the checks bound in. Build at -O1, as the sign-off does, because the
+# bench's main process becomes one C++ function that took over half an hour at the default level.
 echo "check_survivors: compiling the bench from $rtl with tests/survivors"
 if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
     --x-initial unique --x-assign unique --top-module mimo_decoder_tb \
-    --Mdir "$out/obj" -o bench \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$out/obj" -o bench \
     "$out/icg.sv" "$out/fakeram_256x64.v" model/fakeram7_64x256.sv $rtl_files \
     $bench_files tests/survivors/*.sv > "$out/compile.log" 2>&1; then
   tail -40 "$out/compile.log"
