@@ -211,7 +211,7 @@ The sign-off command runs the bench in several ways:
 Results
 -------
 
-The figures below are those of CI run ``ci-16`` (``make ci`` on a clean clone of commit 5d12f73,
+The figures below are those of CI run ``ci-20`` (``make ci`` on a clean clone of commit af6a478,
 the present RTL and bench).
 
 =================================  ===================================
@@ -228,7 +228,8 @@ Mutants, control logic             20 of 20 caught
 ``scripts/check_latency.sh``       pass, worst latency 19 cycles
 =================================  ===================================
 
-``gatesim``, ``equiv`` and ``scripts/check_scan.sh`` run in ``make signoff`` (``route-16``).
+``gatesim``, ``equiv`` and ``scripts/check_scan.sh`` run in ``make signoff`` (``route-17``), and
+``gatesim`` with the present bench in ``signoff run --release`` on ``route-17``'s database.
 
 Surviving mutants
 -----------------

@@ -79,6 +79,13 @@ dev-16               detailed route    2       49,547  +53.8                    
 route-16             GDS, sign-off     2       50,865  +44.5      0         +10.9  0         0    7,139 (cells), 55.0%, PASS
 ci-16                CI                                                                           5 of 5 steps, 18 min 36 s
 ci-17                CI                                                                           5 of 5 steps, 20 min 19 s
+ci-18                CI                                                                           5 of 5 steps, 20 min 23 s
+mutants-seed1        mutant draw                                                                  29/30, 19/20; with dbaeaa9 30/30, 20/20
+mutants-seed2        mutant draw                                                                  28/30, 19/20; with dbaeaa9 30/30, 20/20
+mutants-seed3        mutant draw                                                                  28/30, 20/20; with dbaeaa9 29/30, 20/20
+route-17             GDS, sign-off     2       50,865  +44.5      0         +10.9  0         0    equal to route-16, PASS
+ci-19                CI                                                                           5 of 5 steps, 46 min 8 s
+ci-20                CI                                                                           5 of 5 steps, 19 min 30 s
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -112,3 +119,6 @@ Records:
   trials and clean run (``eco-1`` to ``eco-5``, ``route-15``).
 * :doc:`release_16`: the frame start with the strobe's settings, its review, the new layout and
   the ECO's slew split (``dev-16``, ``route-16``, ``ci-16``, ``ci-17``).
+* :doc:`route_17`: release 1.6 rebuilt in one uninterrupted ``make signoff``, and the checks that
+  catch the mutants of three other draws (``ci-18``, ``mutants-seed1`` to ``mutants-seed3``,
+  ``route-17``, ``ci-19``, ``ci-20``).

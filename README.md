@@ -19,15 +19,15 @@ facing banks.
 
 ## Release 1.6: frame start with the strobe's settings
 
-Release 1.6 is commit e569587, signed off by run `route-16`, and release 1.5 (commit 96edc48) is the
-one before it. A frame strobe that finds
-`ENABLE` set now copies `SHIFT`, `TILES`, `PHASE_SEED` and `INDEX_SEED` in the cycle in which it
-acts, and the start or restart that it causes takes that copy, even if a write or a control reset
-changes the registers before the start begins. Before, the settings were read when the start
-began, one core edge later for an idle decoder and at the end of the bin in progress for a
-restart. A strobe that acts at the edge at which a waiting restart would begin delays it by one
-edge, so that the restart takes the new copy. The registers, the ports and ID version 2 are
-release 1.5's, whose SATURATED bit is now part of the RTL.
+Release 1.6 is commit e569587, signed off by runs `route-16` and `route-17`, and release 1.5
+(commit 96edc48) is the one before it. A frame strobe that finds `ENABLE` set now copies `SHIFT`,
+`TILES`, `PHASE_SEED` and `INDEX_SEED` in the cycle in which it acts, and the start or restart that
+it causes takes that copy, even if a write or a control reset changes the registers before the
+start begins. Before, the settings were read when the start began, one core edge later for an idle
+decoder and at the end of the bin in progress for a restart. A strobe that acts at the edge at
+which a waiting restart would begin delays it by one edge, so that the restart takes the new copy.
+The registers, the ports and ID version 2 are release 1.5's, whose SATURATED bit is now part of the
+RTL.
 
 The layout is a new run from the RTL on the frozen floorplan, with release 1.4's flow and the
 same limits. The bench run `start_settings` sweeps a strobe around a control reset and around a
@@ -44,9 +44,18 @@ e569587: `signoff run signoff/mimo_decoder.toml --record` read SIGNOFF PASS (28 
 not applicable in a clone) and the project's 17 steps passed. `signoff run --release` of the same
 configuration then read SIGNOFF PASS (29 passed). `signoff lock` reads LOCK PASS, and
 `signoff/pending` is empty. The record is `runs/release_16.rst`, and the figures are in
-`runs/signoff.csv`. No single uninterrupted `make signoff` of the release commit was run.
+`runs/signoff.csv`.
 
-| Figure | `route-15`, release 1.5 | `route-16`, release 1.6 |
+Run `route-17` is one uninterrupted `make signoff` of commit c59361f, which holds release 1.6's
+RTL, flow and bench with later specification text, in a clean clone with an empty HOME and 8
+threads. It took 3 h 08 min (23.6 GB peak) and exited 0. It read SIGNOFF PASS (28 passed), and
+the project's 17 steps passed. Its stage checksums and every figure of its sign-off report equal
+`route-16`'s, its LEF, Liberty, netlist and SDC views are byte-equal, and KLayout reads the two
+GDS views as identical. The bench then gained checks that catch the mutants of the draws of seeds
+1 to 3, and `signoff run --release` with the bench of commit af6a478 on `route-17`'s database read
+SIGNOFF PASS (29 passed). The record is `runs/route_17.rst`.
+
+| Figure | `route-15`, release 1.5 | `route-16` and `route-17`, release 1.6 |
 |---|---|---|
 | Setup at SS, func and shift | +1.0 ps, +2.20 ns | +44.5 ps, +2.20 ns |
 | Hold at SS, func and shift | +26.4, +26.4 ps | +31.5, +31.5 ps |
@@ -56,7 +65,7 @@ configuration then read SIGNOFF PASS (29 passed). `signoff lock` reads LOCK PASS
 | Worst clock-path pin, SS, TT, FF | 55.5, 48.8, 47.3 ps | 49.7, 41.1, 40.4 ps |
 | Port skew | 14.6 ps | 17.2 ps |
 | Power on the sustained workload, clock network | 75.04, 4.04 mW | 75.20, 4.09 mW |
-| Static IR drop | <= 3% per rail | 1.50% | yes |
+| Static IR drop | 1.51% | 1.50% |
 | Placed cells, cell area | 50,421, 7,070 um2 | 50,865, 7,139 um2 |
 | Signal wire | 296,805 um | 291,734 um |
 | Worst signal slew at SS | | 299.7 ps (limit 320 ps) |
@@ -75,7 +84,8 @@ signed-off form (`runs/route_7.rst`), and release 1.1 is commit 60166b0 (`route-
 
 ## Targets
 
-Every figure below is release 1.6's, from `route-16` (`runs/release_16.rst`, `runs/signoff.csv`).
+Every figure below is release 1.6's, from `route-16`, which `route-17` repeated exactly
+(`runs/release_16.rst`, `runs/route_17.rst`, `runs/signoff.csv`).
 Slack, drop and power are estimates where they rest on the typical-only SRAM models: the SRAM
 arcs are timed through a 10% derate, and the drop and power carry the specification's SRAM power
 on top of Liberty's (58.9 mW in the SRAMs, where the specification gives 28 mW).
@@ -119,9 +129,9 @@ of every unit, the constraints for both modes, the flow to GDS with scan, bit sl
 tree gated at the leaves, spare cells, routing and the ECO stage, the power grid
 (`runs/ir_grid.rst`), the hand-off views with their read-back, their comparison with the block's
 own timing and with the GDS, and a chip-level routing trial. Release 1.6 is signed off by
-`route-16` (SIGNOFF PASS and the project's 17 steps). CI runs release 1.6's sources and
-configuration: `make ci` on a clean clone of commit ca240fc (`ci-17`) passed 5 of 5 steps in
-20 min 19 s, while a sign-off run shared the machine.
+`route-17`, one uninterrupted `make signoff` (SIGNOFF PASS and the project's 17 steps), which
+repeated `route-16` exactly. CI runs release 1.6's sources and configuration: `make ci` on a
+clean clone of commit af6a478 (`ci-20`) passed 5 of 5 steps in 19 min 30 s.
 
 Open:
 
@@ -135,9 +145,9 @@ Open:
   clear.
 - ID reads version 2 in release 1.5 and in release 1.6, so firmware cannot tell them apart,
   although seeds written while a restart waits are used by release 1.5 and not by release 1.6.
-- `route-16` was not one uninterrupted `make signoff`. Its stages to the final database ran at
-  commit 653c4cd, its ECO and views at 7146f0e and its checks at e569587, with the stage
-  checksums unchanged between them.
+- No uninterrupted `make signoff` has run at a commit with the present bench. `route-17` ran at
+  c59361f, and the bench, gate-level, coverage and mutant checks of the later bench ran on its
+  database within `signoff run --release`.
 - The testbench does not saturate at SHIFT 5 to 7 (no accumulator reaches a bound at 6 and 7,
   and the stimulus makes no full-scale inputs for 5), and checks saturation under stalls only
   through the random runs' STATUS reads. The sweeps added for the other mutant draws leave out
@@ -162,10 +172,10 @@ Open:
   that keeps the first harmless in every bench run, and that of the codebook take, a survivor of
   an earlier draw (`doc/test_plan.rst`).
 
-Rebuild cost: in `route-16` the stages to the final database took 1 h 20 min at 8 threads (49
-min in detailed routing, 22.6 GB peak), the ECO and views 47 min (23.5 GB peak, in the ECO's
-detailed routing) and the checks 47 min, so `make signoff` takes about 2 h 55 min. Two routing
-runs cannot share a 48 GB machine.
+Rebuild cost: `make signoff` took 3 h 08 min at 8 threads in `route-17`, with a CI run and
+other simulations sharing the machine. The stages to the final database took 1 h 30 min (22.4 GB
+peak in detailed routing), the ECO and views 50 min (23.6 GB peak, in the ECO's detailed routing)
+and the checks 48 min. Two routing runs cannot share a 48 GB machine.
 
 RTL freeze: the RTL was frozen at commit 525c7ac. The register arrays were recoded afterwards
 for the sign-off's RTL reader (`runs/rtl_arrays.rst`). The frozen outline comes from 6,611 um2 of
