@@ -74,7 +74,8 @@ The new checks made the bench's main process one C++ function of 170,000 lines. 
 default level, ``scripts/check_survivors.sh`` then took 33 min to compile it in CI run ``ci-19``
 (commit b57e8e4), which took 46 min in all on a machine that ``route-17`` shared. The script now
 builds at -O1, as the sign-off's own bench build does, and compiled in 5 min 49 s on the same
-loaded machine.
+loaded machine. ``make ci`` then took 19 min 30 s on commit af6a478 (``ci-20``), beside a sign-off
+run, and 13 min 31 s on commit a63660e (``ci-21``), alone on the machine.
 
 Checks with the new bench
 -------------------------

@@ -86,6 +86,7 @@ mutants-seed3        mutant draw                                                
 route-17             GDS, sign-off     2       50,865  +44.5      0         +10.9  0         0    equal to route-16, PASS
 ci-19                CI                                                                           5 of 5 steps, 46 min 8 s
 ci-20                CI                                                                           5 of 5 steps, 19 min 30 s
+ci-21                CI                                                                           5 of 5 steps, 13 min 31 s
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -121,4 +122,4 @@ Records:
   the ECO's slew split (``dev-16``, ``route-16``, ``ci-16``, ``ci-17``).
 * :doc:`route_17`: release 1.6 rebuilt in one uninterrupted ``make signoff``, and the checks that
   catch the mutants of three other draws (``ci-18``, ``mutants-seed1`` to ``mutants-seed3``,
-  ``route-17``, ``ci-19``, ``ci-20``).
+  ``route-17``, ``ci-19`` to ``ci-21``).
