@@ -148,7 +148,9 @@ Codebook write and codebook read together       One at a time, the write first
 Codebook write while a frame is in progress     SLVERR, no effect
 Codebook write while ENABLE is set              SLVERR, no effect
 Codebook write after a frame's last sample,     SLVERR, no effect, because the pending restart
-with a restart pending                          has begun when the commit reaches the core
+with a restart pending                          has begun when the commit reaches the core. A
+                                                restart whose copy has ``TILES = 0`` ends at
+                                                once, so with ENABLE clear the write stands
 Codebook write and ``frame_start`` together     The frame cannot start while ENABLE is clear,
                                                 so the write stands
 Codebook access during a core reset             Not accepted until the core leaves reset
