@@ -87,6 +87,7 @@ route-17             GDS, sign-off     2       50,865  +44.5      0         +10.
 ci-19                CI                                                                           5 of 5 steps, 46 min 8 s
 ci-20                CI                                                                           5 of 5 steps, 19 min 30 s
 ci-21                CI                                                                           5 of 5 steps, 13 min 31 s
+ci-22                CI                                                                           5 of 5 steps, 15 min 45 s
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:

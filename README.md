@@ -131,8 +131,8 @@ tree gated at the leaves, spare cells, routing and the ECO stage, the power grid
 own timing and with the GDS, and a chip-level routing trial. Release 1.6 is signed off by
 `route-17`, one uninterrupted `make signoff` (SIGNOFF PASS and the project's 17 steps), which
 repeated `route-16` exactly. CI runs release 1.6's sources and configuration: `make ci` on a
-clean clone of commit a63660e (`ci-21`) passed 5 of 5 steps in 13 min 31 s on an otherwise idle
-machine, and on af6a478 (`ci-20`) in 19 min 30 s beside a sign-off run.
+clean clone of commit 7cb721d (`ci-22`) passed 5 of 5 steps in 15 min 45 s, and on a63660e
+(`ci-21`) in 13 min 31 s on an otherwise idle machine.
 
 Open:
 
