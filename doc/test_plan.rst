@@ -38,7 +38,9 @@ Run                                 Stimulus                                    
                                     the channel while each response is held     of it, data of both reads
 ``test=backpressure +seed=3``       Sink stopped for 2,500 to 4,000 cycles,     Input held at a tile boundary, no loss,
                                     then 16 one-tile frames with the sink       ``m_axis_tuser`` on a first word that
-                                    stopped across each frame boundary          waits in each entry of the buffer
+                                    stopped across each frame boundary, and 7   waits in each entry of the buffer, and
+                                    with 16 to 399 words of the previous frame  on a first tile that the reader begins
+                                    untaken at the boundary                     after the tile is complete
 ``test=frames +seed=4``             Back-to-back frames, early strobes in a     Restart rules, ``RESTART``,
                                     bin and at a bin boundary, empty frame,     ``RESTART_COUNT``, ``FRAME_COUNT``,
                                     strobe with ``ENABLE`` clear, strobes at    ``RESTART`` clear against a strobe in
@@ -212,7 +214,7 @@ Results
 -------
 
 The figures below are those of CI run ``ci-20`` (``make ci`` on a clean clone of commit af6a478,
-the present RTL and bench).
+the present RTL with the bench before the late-start frames of ``test=backpressure``).
 
 =================================  ===================================
 Check                              Result
@@ -307,3 +309,27 @@ seen ffffffff" (95) and "event 1 cycles after the clear was taken left TLAST_ERR
 A formal proof of these arguments was not attempted. Each needs the whole of the frame control,
 the lanes and both sides of the codebook handshake, which is beyond what the prover can model
 for this unit in isolation.
+
+Faults outside the draws
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The corner-turn reader begins a tile in the cycle in which the writer marks the tile complete,
+or later when it is still reading the other half or its 16 words of buffer are all in use. It
+takes the tile's first-of-frame flag from the writer's mark in the first case and from its own
+copy of the mark in the second. With the sink running, the reader is idle long before the next
+tile is complete, since it reads a tile's 512 words in 512 cycles and a tile takes 2,048 cycles
+to arrive. Only a sink stopped across a frame boundary with 16 words or more of the previous
+frame untaken makes a late start at a frame's first tile. The first-word sweep of
+``test=backpressure`` stops the sink with at most 4 words untaken, so every tile there begins in
+the cycle of the mark. The run's late-start frames stop it with 16, 17, 18, 23, 119 and 399
+words untaken, which the log prints, and the run fails if a stop leaves fewer than 16.
+
+A copy of the RTL whose reader never loads its copy of the mark (the assignment to
+``full_first_of_frame`` in line 80 of ``rtl/corner_turn_reader.sv`` removed) passes all 16
+items of the sign-off's bench with the bench of commit 03c3111 (run ``reader-fault-1``). With the
+present bench it fails ``test=backpressure`` alone, at the first word of each of the six
+late-start frames, first with "frame 19 tile 0 word 0 (channel 0, pair 0): expected
+0435ff39f90df6ff last 0 user 1, seen 0435ff39f90df6ff last 0 user 0" (run ``reader-fault-2``).
+The run's own checks failed on altered copies of the bench: a stop at 10 words gave "only 9
+words of frame 18 were untaken at the next frame's end", and one frame more than the sequence
+gave "the late-start frames did not run back to back".

@@ -88,6 +88,9 @@ ci-19                CI                                                         
 ci-20                CI                                                                           5 of 5 steps, 19 min 30 s
 ci-21                CI                                                                           5 of 5 steps, 13 min 31 s
 ci-22                CI                                                                           5 of 5 steps, 15 min 45 s
+ci-23                CI                                                                           5 of 5 steps, 17 min 36 s
+reader-fault-1       bench, fault                                                                 16 of 16 items pass
+reader-fault-2       bench, fault                                                                 15 of 16, backpressure fails
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:
@@ -124,3 +127,5 @@ Records:
 * :doc:`route_17`: release 1.6 rebuilt in one uninterrupted ``make signoff``, and the checks that
   catch the mutants of three other draws (``ci-18``, ``mutants-seed1`` to ``mutants-seed3``,
   ``route-17``, ``ci-19`` to ``ci-21``).
+* :doc:`reader_fault`: the sign-off's bench on a reader that takes the first-of-frame flag of a
+  tile begun late from a copy never loaded (``reader-fault-1``, ``reader-fault-2``).

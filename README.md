@@ -226,7 +226,7 @@ command line. `SPEF` is the database's name with `.spef` unless you set it.
 | `rtl/` | the RTL, one module per file, and the SRAM and clock-gate wrappers |
 | `model/` | the bit-exact reference model (locked) and the model of the 64x256 SRAM |
 | `tb/` | the self-checking testbench (locked) |
-| `patches/` | the changes to the locked model and testbench since the lock (ID version 2, the runs `saturated` and `start_settings`, and the checks in five runs that catch the mutants of the draws of seeds 1 to 3) |
+| `patches/` | the changes to the locked model and testbench since the lock (ID version 2, the runs `saturated` and `start_settings`, and the checks in five runs that catch the mutants of the draws of seeds 1 to 3, and the late-start frames of `test=backpressure`) |
 | `tests/` | the project's own simulations (reset, latency, scan, survivor checks) |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | the ORFS configuration and the Tcl hooks (floorplan, power grid, M7 reservation, scan, bit slices, spare cells, hand-off views) |
