@@ -213,8 +213,8 @@ The sign-off command runs the bench in several ways:
 Results
 -------
 
-The figures below are those of CI run ``ci-20`` (``make ci`` on a clean clone of commit af6a478,
-the present RTL with the bench before the late-start frames of ``test=backpressure``).
+The figures below are those of CI run ``ci-24`` (``make ci`` on a clean clone of commit 52dfb1a,
+the present RTL and bench).
 
 =================================  ===================================
 Check                              Result
@@ -231,7 +231,8 @@ Mutants, control logic             20 of 20 caught
 =================================  ===================================
 
 ``gatesim``, ``equiv`` and ``scripts/check_scan.sh`` run in ``make signoff`` (``route-17``), and
-``gatesim`` with the present bench in ``signoff run --release`` on ``route-17``'s database.
+``gatesim`` with the bench of commit af6a478 in ``signoff run --release`` on ``route-17``'s
+database. The late-start frames of ``test=backpressure``, added since, have run on no netlist.
 
 Surviving mutants
 -----------------

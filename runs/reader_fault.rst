@@ -28,10 +28,10 @@ The first error of ``reader-fault-2``::
     ERROR at core cycle 63064: frame 19 tile 0 word 0 (channel 0, pair 0): expected
     0435ff39f90df6ff last 0 user 1, seen 0435ff39f90df6ff last 0 user 0
 
-On the unaltered RTL the late-start frames stopped the sink with 16, 17, 18, 23, 119 and 399
-words of the previous frame untaken, and the run passed. That run, and the altered bench copies
-that make the run's own checks fail, ran in Verilator alone, compiled as
-``scripts/check_survivors.sh`` compiles the bench but without the survivor checks. A stop at 10
-words gave "only 9 words of frame 18 were untaken at the next frame's end", and a sequence that
-strobes one frame more gave "the late-start frames did not run back to back". Neither copy is
-kept.
+On the unaltered RTL the late-start frames stopped the sink with 16, 17, 18, 23, 119 and 399 words
+of the previous frame untaken, and the run passed, in the sign-off's bench of CI run ``ci-24``
+(commit 52dfb1a) and in Verilator alone. The altered bench copies that make the run's own checks
+fail ran in Verilator alone too, compiled as ``scripts/check_survivors.sh`` compiles the bench but
+without the survivor checks. A stop at 10 words gave "only 9 words of frame 18 were untaken at the
+next frame's end", and a sequence that strobes one frame more gave "the late-start frames did not
+run back to back". Neither copy is kept.

@@ -91,6 +91,7 @@ ci-22                CI                                                         
 ci-23                CI                                                                           5 of 5 steps, 17 min 36 s
 reader-fault-1       bench, fault                                                                 16 of 16 items pass
 reader-fault-2       bench, fault                                                                 15 of 16, backpressure fails
+ci-24                CI                                                                           5 of 5 steps, 14 min 3 s
 ===================  ================  ======  ======  =========  ========  =====  ========  ===  ==========================
 
 Records:

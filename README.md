@@ -131,8 +131,8 @@ tree gated at the leaves, spare cells, routing and the ECO stage, the power grid
 own timing and with the GDS, and a chip-level routing trial. Release 1.6 is signed off by
 `route-17`, one uninterrupted `make signoff` (SIGNOFF PASS and the project's 17 steps), which
 repeated `route-16` exactly. CI runs release 1.6's sources and configuration: `make ci` on a
-clean clone of commit 7cb721d (`ci-22`) passed 5 of 5 steps in 15 min 45 s, and on a63660e
-(`ci-21`) in 13 min 31 s on an otherwise idle machine.
+clean clone of commit 52dfb1a (`ci-24`), the present bench, passed 5 of 5 steps in 14 min 3 s on
+an otherwise idle machine.
 
 Open:
 
@@ -147,8 +147,9 @@ Open:
 - ID reads version 2 in release 1.5 and in release 1.6, so firmware cannot tell them apart,
   although seeds written while a restart waits are used by release 1.5 and not by release 1.6.
 - No uninterrupted `make signoff` has run at a commit with the present bench. `route-17` ran at
-  c59361f, and the bench, gate-level, coverage and mutant checks of the later bench ran on its
-  database within `signoff run --release`.
+  c59361f, and the bench, gate-level, coverage and mutant checks of the bench of commit af6a478
+  ran on its database within `signoff run --release`. The late-start frames of
+  `test=backpressure`, added since, have run on the RTL (`ci-24`) but on no netlist.
 - The testbench does not saturate at SHIFT 5 to 7 (no accumulator reaches a bound at 6 and 7,
   and the stimulus makes no full-scale inputs for 5), and checks saturation under stalls only
   through the random runs' STATUS reads. The sweeps added for the other mutant draws leave out
